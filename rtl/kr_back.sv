@@ -29,7 +29,7 @@ module kr_back #(
     output logic [4:0]   release_flags
 );
 
-    logic                 seed_load;
+    logic                 seed_select;
     logic                 draw_fill;
     logic [8:0]           count;
     logic [3*LANES*8-1:0] draw_index;
@@ -84,7 +84,7 @@ module kr_back #(
         .match_done      (match_done),
         .corr_count      (corr_count),
         .cfg_budget      (cfg_budget),
-        .seed_load       (seed_load),
+        .seed_select     (seed_select),
         .draw_fill       (draw_fill),
         .count           (count),
         .draw_index      (draw_index),
@@ -113,7 +113,7 @@ module kr_back #(
     kr_sampler #(.LANES(LANES)) u_sampler (
         .clk         (clk),
         .rst         (rst),
-        .seed_load   (seed_load),
+        .seed_select (seed_select),
         .cfg_seed    (cfg_seed),
         .fill        (draw_fill),
         .corr_count  (count),

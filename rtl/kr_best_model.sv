@@ -30,7 +30,9 @@ module kr_best_model #(
 
     logic cand_clk;
     logic best_clk;
+    logic model_clk;
     logic update;
+    logic found;
 
     logic [107:0] picked_rot;
     logic [41:0]  picked_trans;
@@ -88,6 +90,10 @@ module kr_best_model #(
     // Replace the best only on a strictly higher count
     assign update = best_compare && picked_valid && (picked_count > best_count_q);
 
+    // Clear the count and index at the frame start
+    // Only the count and index are cleared. R and t are replaced by the identity and
+    // zero at the output while the count is zero, which keeps the frame-start strobe
+    // off 150 data bits.
     kr_clock_gate u_best_gate (
         .clk       (clk),
         .enable    (best_init || update),
@@ -97,20 +103,33 @@ module kr_best_model #(
 
     always_ff @(posedge best_clk) begin
         if (best_init) begin
-            best_rot_q   <= IDENTITY;
-            best_trans_q <= '0;
             best_count_q <= '0;
             best_index_q <= '0;
         end else begin
-            best_rot_q   <= picked_rot;
-            best_trans_q <= picked_trans;
             best_count_q <= picked_count;
             best_index_q <= best_base + 8'(best_lane);
         end
     end
 
-    assign best_rot   = best_rot_q;
-    assign best_trans = best_trans_q;
+    // Keep the winning model
+    kr_clock_gate u_model_gate (
+        .clk       (clk),
+        .enable    (update),
+        .test_mode (test_mode),
+        .gated_clk (model_clk)
+    );
+
+    always_ff @(posedge model_clk) begin
+        best_rot_q   <= picked_rot;
+        best_trans_q <= picked_trans;
+    end
+
+    // Report the identity until a model is found
+    // A model only replaces the best with a count of at least one, so a zero count
+    // means that no model was found.
+    assign found      = best_count_q != '0;
+    assign best_rot   = found ? best_rot_q : IDENTITY;
+    assign best_trans = found ? best_trans_q : '0;
     assign best_count = best_count_q;
     assign best_index = best_index_q;
 

@@ -25,8 +25,7 @@ module kr_input_skid (
     logic         ready_q;
     logic         head_full_q;
     logic         spare_full_q;
-    logic         select_low_q;
-    logic         select_high_q;
+    logic [7:0]   select_q;
     logic         active_q;
     logic         end_seen_q;
     logic         double_end_q;
@@ -47,6 +46,7 @@ module kr_input_skid (
     logic [1:0]   ends_released;
     logic         room_left;
     logic         push_fills;
+    logic         spare_fill;
     logic         ready_base;
     logic         ready_kept;
     logic         ready_ended;
@@ -94,28 +94,22 @@ module kr_input_skid (
     // The loader always reads the head register. A beat that arrives while the head
     // stays full waits in the spare, which moves into the head on the next pop.
     assign head_keep = ~pop | spare_full_q;
+    assign spare_fill = push & head_full_q & head_keep;
     assign head_full_next = push | (head_full_q & head_keep & ~rst);
-    assign spare_full_next = (push & head_full_q & head_keep) | (spare_full_q & ~pop & ~rst);
+    assign spare_full_next = spare_fill | (spare_full_q & ~pop & ~rst);
 
     always_ff @(posedge clk) begin
         head_full_q <= head_full_next;
         spare_full_q <= spare_full_next;
     end
 
-    // Copy the spare select per half of the word
-    // Each copy drives half of the head multiplexers. The copies differ in reset and
-    // enable, which keeps synthesis from merging them with each other or spare_full_q.
-    always_ff @(posedge clk) begin
-        if (push | pop | rst) begin
-            select_low_q <= spare_full_next;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            select_high_q <= 1'b0;
-        end else if (push | pop) begin
-            select_high_q <= spare_full_next;
+    // Copy the spare flag per 32-bit group of the head multiplexers
+    // Each copy runs the spare_full_q update on its own output, so no two copies
+    // share their input nets and flat synthesis keeps all eight instead of merging
+    // them into one flop with the full fanout.
+    for (genvar group = 0; group < 8; group++) begin : g_select
+        always_ff @(posedge clk) begin
+            select_q[group] <= spare_fill | (select_q[group] & ~pop & ~rst);
         end
     end
 
@@ -151,12 +145,16 @@ module kr_input_skid (
         .gated_clk (spare_clk)
     );
 
+    for (genvar group = 0; group < 8; group++) begin : g_head
+        always_ff @(posedge head_clk) begin
+            head_data_q[32*group +: 32] <= select_q[group] ? spare_data_q[32*group +: 32] : s_axis_tdata[32*group +: 32];
+        end
+    end
+
     always_ff @(posedge head_clk) begin
-        head_data_q[127:0] <= select_low_q ? spare_data_q[127:0] : s_axis_tdata[127:0];
-        head_data_q[255:128] <= select_high_q ? spare_data_q[255:128] : s_axis_tdata[255:128];
-        head_type_q <= select_low_q ? spare_type_q : s_axis_tuser[1:0];
-        head_mark_q <= select_low_q ? spare_mark_q : port_mark;
-        head_last_q <= select_low_q ? spare_last_q : s_axis_tlast;
+        head_type_q <= select_q[0] ? spare_type_q : s_axis_tuser[1:0];
+        head_mark_q <= select_q[0] ? spare_mark_q : port_mark;
+        head_last_q <= select_q[0] ? spare_last_q : s_axis_tlast;
     end
 
     always_ff @(posedge spare_clk) begin

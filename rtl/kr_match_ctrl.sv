@@ -108,23 +108,19 @@ module kr_match_ctrl (
 
     // Drive the descriptor SRAMs
     // Map writes and passes never overlap, because every map beat comes before the
-    // first query, so the write simply takes the port.
+    // first query, so the write simply takes the port. The pass enables are low
+    // during a write, which lets the late map_write join them with an OR.
     always_ff @(posedge clk) begin
         if (rst) begin
             desc_addr_q <= '0;
             desc_low_ce_q <= 1'b0;
             desc_high_ce_q <= 1'b0;
             desc_we_q <= 1'b0;
-        end else if (map_write) begin
-            desc_addr_q <= map_count[7:0];
-            desc_low_ce_q <= ~map_count[8];
-            desc_high_ce_q <= map_count[8];
-            desc_we_q <= 1'b1;
         end else begin
-            desc_addr_q <= entry_next[7:0];
-            desc_low_ce_q <= low_ce_next;
-            desc_high_ce_q <= high_ce_next;
-            desc_we_q <= 1'b0;
+            desc_addr_q <= map_write ? map_count[7:0] : entry_next[7:0];
+            desc_low_ce_q <= (map_write & ~map_count[8]) | low_ce_next;
+            desc_high_ce_q <= (map_write & map_count[8]) | high_ce_next;
+            desc_we_q <= map_write;
         end
     end
 

@@ -29,8 +29,10 @@ module kr_match_lane (
     logic [7:0]   query_index_q;
     logic         query_valid_q;
     logic [255:0] dist_q;
-    logic [11:0]  low_sum_q;
-    logic [11:0]  high_sum_q;
+    logic [11:0]  low_sum_word_q;
+    logic [11:0]  low_carry_word_q;
+    logic [11:0]  high_sum_word_q;
+    logic [11:0]  high_carry_word_q;
     logic [12:0]  distance_q;
     logic [8:0]   entry_index_q;
     logic         entry_update_q;
@@ -47,8 +49,14 @@ module kr_match_lane (
 
     logic         query_clk;
     logic [255:0] difference;
-    logic [11:0]  low_sum;
-    logic [11:0]  high_sum;
+    logic [11:0]  low_sum_word;
+    logic [11:0]  low_carry_word;
+    logic [11:0]  high_sum_word;
+    logic [11:0]  high_carry_word;
+    logic [12:0]  first_sum;
+    logic [12:0]  first_carry;
+    logic [12:0]  second_sum;
+    logic [12:0]  second_carry;
     logic [12:0]  best_distance;
     logic [8:0]   best_index;
     logic         best_valid;
@@ -57,6 +65,10 @@ module kr_match_lane (
     logic [15:0]  best_times5;
     logic [15:0]  second_times4;
     logic         accept;
+
+    function automatic logic [11:0] majority(input logic [11:0] a, input logic [11:0] b, input logic [11:0] c);
+        return (a & b) | (a & c) | (b & c);
+    endfunction
 
     // Load the query
     kr_clock_gate u_query_gate (
@@ -87,27 +99,38 @@ module kr_match_lane (
         dist_q <= difference;
     end
 
-    // M3 partial sums
+    // M3 partial sums as sum and carry words
     kr_match_sum16 u_low_sum (
-        .values (dist_q[127:0]),
-        .sum    (low_sum)
+        .values     (dist_q[127:0]),
+        .sum_word   (low_sum_word),
+        .carry_word (low_carry_word)
     );
 
     kr_match_sum16 u_high_sum (
-        .values (dist_q[255:128]),
-        .sum    (high_sum)
+        .values     (dist_q[255:128]),
+        .sum_word   (high_sum_word),
+        .carry_word (high_carry_word)
     );
 
     always_ff @(posedge clk) begin
-        low_sum_q <= low_sum;
-        high_sum_q <= high_sum;
+        low_sum_word_q <= low_sum_word;
+        low_carry_word_q <= low_carry_word;
+        high_sum_word_q <= high_sum_word;
+        high_carry_word_q <= high_carry_word;
     end
 
     // M4 distance with its entry
+    // Compress the four words to two, then make the one carry-propagate add of the
+    // distance. The words add to at most 8160, so 13 bits hold every word exactly.
+    assign first_sum = {1'b0, low_sum_word_q ^ low_carry_word_q ^ high_sum_word_q};
+    assign first_carry = {majority(low_sum_word_q, low_carry_word_q, high_sum_word_q), 1'b0};
+    assign second_sum = first_sum ^ first_carry ^ {1'b0, high_carry_word_q};
+    assign second_carry = {majority(first_sum[11:0], first_carry[11:0], high_carry_word_q), 1'b0};
+
     // Each lane keeps its own copies of the entry flags, so the top-two loop and the
     // result registers are driven from flops beside them and not across the die.
     always_ff @(posedge clk) begin
-        distance_q <= {1'b0, low_sum_q} + {1'b0, high_sum_q};
+        distance_q <= second_sum + second_carry;
         entry_index_q <= entry_index;
     end
 

@@ -2,12 +2,14 @@
 
 module kr_match_sum16 (
     input  logic [127:0] values,
-    output logic [11:0]  sum
+    output logic [11:0]  sum_word,
+    output logic [11:0]  carry_word
 );
 
-    // Reduce with carry-save rows and one final add
-    // The words are 12 bits wide because 16 x 255 fits, so carries out of bit 11
-    // can be dropped at every row.
+    // Reduce to a sum word and a carry word
+    // Every row is at most the total, and 16 x 255 fits in 12 bits, so no row ever
+    // carries out of bit 11. The two words therefore add to the total exactly, and
+    // the final add is left to the next stage.
     logic [11:0] row0 [16];
     logic [11:0] row1 [11];
     logic [11:0] row2 [8];
@@ -58,6 +60,7 @@ module kr_match_sum16 (
         row6[1] = carry_row(row5[0], row5[1], row5[2]);
     end
 
-    assign sum = row6[0] + row6[1];
+    assign sum_word = row6[0];
+    assign carry_word = row6[1];
 
 endmodule

@@ -10,7 +10,7 @@ module kr_ransac_ctrl #(
     input  logic [8:0]           corr_count,
     input  logic [8:0]           cfg_budget,
 
-    output logic                 seed_load,
+    output logic                 seed_select,
     output logic                 draw_fill,
     output logic [8:0]           count,
     input  logic [3*LANES*8-1:0] draw_index,
@@ -70,6 +70,7 @@ module kr_ransac_ctrl #(
     logic [8:0] pass_last_q;
     logic       ready_q;
     logic       report_start_q;
+    logic       fill_more_q;
 
     logic       frame_begin;
     logic       reading;
@@ -99,7 +100,15 @@ module kr_ransac_ctrl #(
     assign has_triplets = (phase_q == PROLOGUE)
                         || ((phase_q == SCORE) && (next_base < {1'b0, budget_q}));
     assign fill_base    = (phase_q == PROLOGUE) ? LANE_STEP : next_base + LANE_STEP;
-    assign fill_next    = reading && (k_q == K_CHECK) && advance && (fill_base < {1'b0, budget_q});
+    assign fill_next    = reading && (k_q == K_CHECK) && advance && fill_more_q;
+
+    // Compare the next group with the budget a cycle ahead
+    // The phase and base cannot change between the last triplet read and the
+    // check, so the registered result is exact and the long compare stays off
+    // the sampler's load enable.
+    always_ff @(posedge clk) begin
+        fill_more_q <= fill_base < {1'b0, budget_q};
+    end
 
     // Hold the stream until the solver has delivered this group
     assign stall   = (phase_q == SCORE) && (k_q == K_CHECK) && !(ready_q || solver_done);
@@ -267,7 +276,7 @@ module kr_ransac_ctrl #(
         assign hyp_active[lane] = ({1'b0, base_q} + 10'(lane)) < {1'b0, budget_q};
     end
 
-    assign seed_load       = frame_begin;
+    assign seed_select     = (phase_q == IDLE);
     assign draw_fill       = (frame_begin && (cfg_budget != '0)) || fill_next;
     assign count           = count_q;
     assign triplet_load    = triplet_valid_q[1];

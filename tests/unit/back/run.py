@@ -2,6 +2,7 @@
 # Back-end unit bench runner
 
 import argparse
+import os
 import random
 import subprocess
 import sys
@@ -9,7 +10,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
 HERE = Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "back"
+# Build under UNIT_BUILD_DIR when it is set, so that parallel runs stay apart
+BUILD = Path(os.environ.get("UNIT_BUILD_DIR", ROOT / "build")) / "back"
 
 RTL = [
     "kr_back.sv",
@@ -210,6 +212,7 @@ def test_frames(rng, lanes):
 
 def build(lanes, solver_files, tag):
     obj = BUILD / f"obj_{tag}"
+    obj.mkdir(parents=True, exist_ok=True)
     sources = [str(ROOT / "rtl" / name) for name in RTL] + solver_files + [
         str(ROOT / "tests" / "unit" / "models" / "ICGx1_ASAP7_75t_L.sv"),
         str(HERE / "kr_back_tb.sv"),

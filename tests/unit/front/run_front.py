@@ -8,7 +8,8 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
-OUT = os.path.join(ROOT, "build", "front")
+# Build under UNIT_BUILD_DIR when it is set, so that parallel runs stay apart
+OUT = os.path.join(os.environ.get("UNIT_BUILD_DIR", os.path.join(ROOT, "build")), "front")
 
 MAP_DESC, MAP_POS, QUERY_DESC, QUERY_POS = 0, 1, 2, 3
 ERR_ORDER, ERR_OVERFLOW, ERR_TLAST, ERR_SOF, ERR_RESYNC = 1, 2, 4, 8, 16

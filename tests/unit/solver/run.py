@@ -64,7 +64,8 @@ def transform(points, rot, trans, rng=None, noise=0.0):
 
 
 def random_points(rng, spread):
-    return [tuple(rng.randint(-spread, spread) for _ in range(3)) for _ in range(3)]
+    # Clamp to the signed 12-bit range, so that a spread of 2048 cannot wrap
+    return [tuple(clamp12(rng.randint(-spread, spread)) for _ in range(3)) for _ in range(3)]
 
 
 def edge_cases(rng):
@@ -197,13 +198,16 @@ def build(lanes, threads):
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser()
     parser.add_argument("--random", type=int, default=600)
     parser.add_argument("--seed", type=int, default=2024)
     parser.add_argument("--lanes", type=int, nargs="*", default=[1, 2, 3])
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--output", default=BUILD)
     args = parser.parse_args()
 
+    BUILD = os.path.abspath(args.output)
     os.makedirs(BUILD, exist_ok=True)
     rng = random.Random(args.seed)
     cases = edge_cases(rng) + random_cases(rng, args.random)
