@@ -58,9 +58,11 @@ module kr_output_skid (
     end
 
     // Drop valid in the first cycle of a reset
+    // The last flag has no reset of its own, so it is shown only with valid,
+    // which keeps it at 0 through a reset and before the first result.
     assign m_axis_tvalid = out_valid_q && !rst;
     assign m_axis_tdata  = out_data_q;
-    assign m_axis_tlast  = out_last_q;
+    assign m_axis_tlast  = out_last_q && m_axis_tvalid;
     assign last_accepted = m_axis_tvalid && m_axis_tready && out_last_q;
 
 endmodule
