@@ -17,9 +17,10 @@ export FLOW_VT := LVT SLVT
 export FLOW_MACROS := fakeram_256x128 fakeram_256x64
 export FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 
-include flow/synth.mk flow/floorplan.mk flow/place.mk
+include flow/synth.mk flow/floorplan.mk flow/place.mk flow/route.mk
 
 B ?= build/flow
+PYTHON_EXE ?= python3
 OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 PYTHON_ODB := openroad -python -no_splash -threads $(FLOW_THREADS)
 SIGNOFF_CONFIG := signoff/kirksville_reg.toml
@@ -44,11 +45,17 @@ define odb_stage
 	$(PYTHON_ODB) $(1) $(2) $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 endef
 
-.PHONY: FORCE synth floorplan place ci-flow clean-flow ci test-model check-function picture
+.PHONY: FORCE synth floorplan place cts grt route eco final gds handoff signoff own-checks ci-flow clean-flow ci test-model check-function picture congestion
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
 place: $(B)/3_place.odb $(B)/3_place.slices.log
+cts: $(B)/4_cts.odb
+grt: $(B)/5_1_grt.odb
+route: $(B)/5_2_route.odb
+eco: $(B)/5_3_eco.odb
+final: $(B)/6_final.odb
+gds: $(B)/6_final.gds
 
 # Synthesis
 SYNTH_SETTINGS := SCORING_LANES=$(SCORING_LANES) TOP=$(TOP) PERIOD=$(CLOCK_PERIOD_PS) RTL=$(RTL_FILES)
@@ -141,6 +148,83 @@ $(B)/3_place.slices.log: $(B)/3_place.odb flow/place_slices.py
 	$(PYTHON_ODB) flow/place_slices.py check $< > $@.new 2>&1 || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@grep "worst distance" $@
+
+# Clock tree, global and detailed routing
+ROUTE_COMMON := $(PLACE_COMMON) flow/route.mk
+
+$(B)/4_cts.stamp: $(B)/3_place.odb flow/cts.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_SETTINGS))
+$(B)/4_cts.odb: $(B)/4_cts.stamp
+	$(call openroad_stage,flow/cts.tcl,$(B)/3_place.odb,$@,$(B)/4_cts.log)
+	@grep "^cts:\|^worst slack\|^tns" $(B)/4_cts.log
+
+$(B)/5_1_grt.stamp: $(B)/4_cts.odb flow/global_route.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_SETTINGS))
+$(B)/5_1_grt.odb: $(B)/5_1_grt.stamp
+	$(call openroad_stage,flow/global_route.tcl,$(B)/4_cts.odb,$@,$(B)/5_1_grt.log)
+	@grep "^global_route:\|^worst slack\|^tns" $(B)/5_1_grt.log
+
+$(B)/5_2_route.stamp: $(B)/5_1_grt.odb flow/detail_route.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_SETTINGS))
+$(B)/5_2_route.odb: $(B)/5_2_route.stamp
+	$(call openroad_stage,flow/detail_route.tcl,$(B)/5_1_grt.odb,$@,$(B)/5_2_route.log)
+
+# Timing ECO on the routed database
+$(B)/5_3_eco.stamp: $(B)/5_2_route.odb flow/eco.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_SETTINGS))
+$(B)/5_3_eco.odb: $(B)/5_3_eco.stamp
+	$(call openroad_stage,flow/eco.tcl,$(B)/5_2_route.odb,$@,$(B)/5_3_eco.log)
+	@grep "^eco:\|^worst slack\|^tns" $(B)/5_3_eco.log
+
+# Final database, DEF and netlist, and the GDS
+$(B)/6_final.stamp: $(B)/5_3_eco.odb flow/final.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_SETTINGS))
+$(B)/6_final.odb: $(B)/6_final.stamp
+	$(call openroad_stage,flow/final.tcl,$(B)/5_3_eco.odb,$@,$(B)/6_final.log)
+
+$(B)/6_final.gds: $(B)/6_final.odb flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py $(B)/6_final.def $@ > $(B)/6_final_gds.log 2>&1 || { tail -20 $(B)/6_final_gds.log; exit 1; }
+	@tail -1 $(B)/6_final_gds.log
+
+# Hand-off views: abstract, timing models per corner, parasitics and constraints
+HANDOFF := build/handoff
+handoff: $(B)/6_final.odb $(B)/6_final.gds flow/handoff.tcl
+	@mkdir -p $(HANDOFF)
+	cp $(B)/6_final.gds $(B)/6_final.v $(HANDOFF)/
+	for corner in slow fast; do \
+	    STAGE_IN=$(B)/6_final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner $(OPENROAD) -log $(B)/handoff_$$corner.log flow/handoff.tcl > /dev/null \
+	        || { tail -20 $(B)/handoff_$$corner.log; exit 1; }; \
+	done
+	@ls $(HANDOFF)
+
+# Congestion map at global routing
+congestion: $(B)/5_1_congestion.png
+$(B)/5_1_congestion.png: $(B)/5_1_grt.odb flow/congestion_picture.tcl
+	STAGE_IN=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -gui -threads $(FLOW_THREADS) -log $(B)/5_1_congestion.log flow/congestion_picture.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(B)/5_1_congestion.log; exit 1; }
+
+# The project's own checks of the final layout, the clock tree, the frame time,
+# scan shift and reset. Every check runs, and the target fails when any of
+# them failed.
+own-checks: $(B)/6_final.odb
+	@failed=""; \
+	$(PYTHON_ODB) scripts/check_layout.py $(B)/2_floorplan.odb $(B)/6_final.odb || failed="$$failed layout"; \
+	$(PYTHON_ODB) flow/place_slices.py check $(B)/6_final.odb || failed="$$failed slices"; \
+	STAGE_IN=$(B)/6_final.odb $(OPENROAD) scripts/check_clock_tree.tcl || failed="$$failed clock_tree"; \
+	python3 scripts/check_frame.py build/signoff/kirksville_reg/bench || failed="$$failed frame"; \
+	python3 scripts/scan_shift/scan_shift.py $(B)/6_final.v --work $(B)/scan_shift || failed="$$failed scan_shift"; \
+	python3 scripts/reset_x/reset_x.py --work $(B)/reset_x || failed="$$failed reset_x"; \
+	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own checks: PASS"
+
+# Every stage from a clean checkout to GDS, then the sign-off command and the
+# own checks. Both always run; the target fails when either failed.
+signoff: $(B)/6_final.gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # CI: through global placement with chains stitched, then the constraint checks,
 # the early sign-off run and the floorplan check

@@ -12,6 +12,10 @@ set_routing_layers -signal $::env(PL_SIGNAL_LAYERS) -clock $::env(PL_CLOCK_LAYER
 # repair_design builds balanced trees from the placed loads instead.
 remove_buffers
 
+# Buffer every port, so that no outside load or driver reaches the logic.
+# Inputs held by case analysis (scan_en, test_mode) are skipped, since they never switch.
+buffer_ports -inputs -outputs -buffer_cell $::env(PL_PORT_BUFFER)
+
 # Place by wire length around the fixed macros, pins and keep-out. Timing is
 # left to the repair stage: at 100,000 cells the timing-driven mode spent over
 # 15 minutes in one virtual repair. The free core stays near 40% full, so the

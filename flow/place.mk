@@ -10,6 +10,9 @@ export PL_CLOCK_LAYERS = M4-M7
 # Mode whose constraints drive placement and repair
 export PL_SDC = constraints/func.sdc
 
+# Buffer at every port
+export PL_PORT_BUFFER = BUFx4_ASAP7_75t_L
+
 # Repair: slew and capacitance margins (%), and the setup margin (ps) kept at
 # placement for the clock tree and routing still to come
 export PL_SLEW_MARGIN = 20

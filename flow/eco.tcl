@@ -1,0 +1,78 @@
+# Timing ECO on the routed database
+
+source $::env(FLOW_DIR)/load.tcl
+load_design $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_sdc $::env(PL_SDC)
+set_parasitics
+set_flow_dont_use
+set_routing_layers -signal $::env(PL_SIGNAL_LAYERS) -clock $::env(PL_CLOCK_LAYERS)
+
+set reports $::env(STAGE_REPORTS)
+
+# Note where every cell stands and what it is
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Repair hold and then setup on global-route estimates, without the fill, and
+# reroute globally what changed
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+puts "eco: before the ECO, global-route estimates"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(PL_MAX_UTILIZATION)
+repair_timing -setup -setup_margin 0 -max_utilization $::env(PL_MAX_UTILIZATION)
+detailed_placement
+check_placement
+
+# Unroute every net that touches a new, resized or moved cell
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        lappend changed $inst
+    }
+}
+set unrouted 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unrouted
+        }
+    }
+}
+puts "eco: [llength $changed] cells changed, $unrouted nets unrouted"
+global_route -end_incremental
+
+# Fill and route the changed nets in detail
+filler_placement $::env(FILL_CELLS)
+global_connect
+detailed_route -bottom_routing_layer $::env(DRT_BOTTOM_LAYER) -top_routing_layer $::env(DRT_TOP_LAYER) \
+    -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+check_antennas -report_file $reports/5_3_antennas.rpt
+
+# Write the database before extraction, which drops the router's patches
+write_db $::env(STAGE_OUT)
+
+# Time the result on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+puts "eco: after the ECO"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/5_3_paths.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/5_3_hold.rpt
