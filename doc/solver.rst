@@ -38,9 +38,10 @@ in progress and begins the new one, with no effect from the old one on the
 result. The slice registers have no reset. After a reset the outputs are
 undefined until the first ``done``.
 
-Every slice register sits behind one ``kr_clock_gate`` per slice, enabled by
+The slice registers sit behind one ``kr_clock_gate`` per slice, enabled by
 ``start`` or ``busy``, so an idle solver holds its results with its clock
-stopped.
+stopped. The triplet registers have a second gate of their own, enabled by
+``start`` alone, so that ``start`` drives no data multiplexer.
 
 Number formats
 ==============
@@ -248,47 +249,56 @@ The updated pairs run one cycle behind the vector pairs, so the direction bits
 of a vector step are decoded into the registered selects of the updates that
 use them. The updates are split by the angle they follow: the H row pair and
 the U pairs turn with the left angle, the H column pair and the V pairs with
-the right angle, and each side has its own select registers. Each pair is
-copied into its own registers in phase 1 and returned in phase 15, so the
-selection of rows and columns by the pivot stays out of the iteration loop.
-The vector pairs are loaded through four separate adders for the same
-reason.
+the right angle, and each side is decoded on its own. Each pair is copied into
+its own registers in phase 1 and returned in phase 15, so the selection of rows
+and columns by the pivot stays out of the iteration loop. The vector pairs are
+loaded through four separate adders for the same reason.
 
 Datapath and stages
 ===================
 
-A slice has 20 element updates: four for the vector pairs, four for the H
-pairs outside the pivot block and six each for the U and V columns. Each
-computes ``base +- rnd(first, a) +- rnd(second, b)`` in one cycle, which is one
-CORDIC iteration: two one-hot shift multiplexers, a 3:2 compression and a
-20-bit Kogge-Stone adder (``kr_solver_adder``). The vector pairs also have an
-operand multiplexer in front of the shifts, for the write-back step. A negated
-term is added as its ones' complement with the inverted round bit as carry.
-One such carry enters the free low bit of the compressed carries and the other
-is the adder's carry-in, so rounding and negation need no extra adder.
+A slice has 20 element updates: four for the vector pairs, four for the H pairs
+outside the pivot block and six each for the U and V columns. Each computes
+``base +- rnd(first, a) +- rnd(second, b)`` in one cycle, which is one CORDIC
+iteration: two one-hot shift multiplexers, a 3:2 compression and a 20-bit
+Kogge-Stone adder (``kr_solver_adder``). The first term is always the element's
+own value. The second term is the other element of its pair in a rotation step,
+the element's own value in a gain step, or, in a vector element during the
+write-back, the same coordinate of the other vector pair. The write-back also
+drops the base term, so the pivot block is formed from the two halved vector
+pairs without an operand multiplexer in front of the shifts. A negated term is
+added as its ones' complement with the inverted round bit as carry. One such
+carry enters the free low bit of the compressed carries and the other is the
+adder's carry-in, so rounding and negation need no extra adder.
 
 Each shift multiplexer has one select line per shift that the schedule uses:
 
-============= =========================================================
-term          shifts
-============= =========================================================
-first         0, 1, 2, 4, 5, 6, 8, 10, 12, 14, 16, 18, and 20 or more
-second        0 to 12, and 15
-second, own   6, 10 and 15, applied to the base operand
-============= =========================================================
+================= =========================================================
+term              shifts
+================= =========================================================
+first (own)       0, 1, 2, 4, 5, 6, 8, 10, 12, 14, 16, 18, and 20 or more
+second, partner   0 to 12
+second, own       6, 10 and 15
+second, opposite  1 (vector elements only)
+================= =========================================================
 
-A shift of 20 or more leaves only sign bits, so it shares one line. The own
-lines serve the gain steps of the updated pairs, whose second term is the
-element's own value, so these elements need no operand multiplexer. The slice
-decodes the sequencer's shift codes into these lines one cycle ahead, with a
-disabled term as all lines low, so no decode or enable gate lies between a
-select register and its multiplexer. The vector pairs have one select copy for
-the sum pair and one for the difference pair.
+A shift of 20 or more leaves only sign bits, so it shares one line. The updated
+pairs never shift their first term by 1, so their elements leave that line out.
+The slice decodes the sequencer's shift codes into these lines one cycle ahead,
+with a disabled term as all lines low. Every element registers its own copy of
+its lines and negate controls, so no decode or enable gate lies between a
+select register and its multiplexer, and no control register drives more than
+one element. A vector element applies its step direction from its own
+registered copy of its pair's y sign. Each vector and pair register also keeps
+a second copy of its sign bit, which feeds the partner element.
 
 The writes into H, U and V are decoded the same way, into one registered
-select per entry and source. They are decoded from the pivot pair, so each H
-entry has at most four sources (the normalized covariance and three element
-results) and each column of U and V at most two.
+select per entry and source, with separate copies for U and V. They are
+decoded from the pivot pair, so each H entry has at most four sources (the
+normalized covariance and three element results) and each column of U and V
+at most two. The pivot block is read through one select copy for each of its
+four words, the H, U and V pairs load through select copies of their own, and
+U, V and the degeneracy flags each take their own copy of ``start``.
 
 Each slice has one multiply-accumulate unit of three 13 x 14 multipliers and
 an addend, one dot product a cycle. Its pipeline stages are:
@@ -304,7 +314,12 @@ M4    carry from the low half into the high half (14 bits)
 M5    result to its destination: normalization shift, saturation of R, or the translation limit
 ===== ======================================================================
 
-The same unit forms H, the cross products, R and the translation sums.
+The same unit forms H, the cross products, R and the translation sums. Each
+multiplier has its own registered one-hot select for every candidate operand
+word of M0. Point coordinates enter the M0 adders 7 bits up on the multiplicand
+side and 6 bits up on the multiplier side, where the U and V entries already
+sit, so the same upper bits feed the multiplier for every operation and no
+multiplexer follows the adds.
 
 Word sizes
 ==========

@@ -97,7 +97,7 @@ Units
    * - matcher lanes (2)
      - query register, per-element absolute difference, 32-element sum,
        top-two update
-     - query (256 + 36 + 8 bits), distance and partial sums
+     - query (256 + 36 + 8 bits), distance, sum and carry words
    * - correspondence builder
      - reads P at each accepted best index at the end of a pass and writes one
        store word per accepted query
@@ -180,14 +180,16 @@ A stage holds at most one 12 x 6 partial product, or one 20-bit carry-propagate
 add with a multiplexer, or one CORDIC iteration. Placement showed that a 12 x 6
 product with its own carry-propagate add takes about 840 ps at SS, so the
 scoring lanes reduce each product to sum and carry rows in one stage and add
-them in the next. Every SRAM output is
-registered with at most a 2:1 multiplexer in front, and every SRAM input is
-driven straight from a register. The SRAM clock-to-output time is 218 ps in
-the kit's only timing view, which is typical (0.7 V, 25 C). Sign-off adds a 10%
-derate, about 240 ps, but the SRAMs' behaviour at SS is not modelled, so every
-SRAM path figure is an estimate. A wire that crosses the die gets its own
-register stage. Placed timing at SS, with scan flops, clock gates, derates and
-uncertainty, must come within 5% of the period (44 ps) before routing starts.
+them in the next. The matcher's half-lane sums, the scoring lanes' row sums and
+sums of squares and the sampler's multiply cross a stage boundary as sum and
+carry words in the same way. Every SRAM output is registered with at most a 2:1
+multiplexer in front, and every SRAM input is driven straight from a register.
+The SRAM clock-to-output time is 218 ps in the kit's only timing view, which is
+typical (0.7 V, 25 C). Sign-off adds a 10% derate, about 240 ps, but the SRAMs'
+behaviour at SS is not modelled, so every SRAM path figure is an estimate. A
+wire that crosses the die gets its own register stage. Placed timing at SS,
+with scan flops, clock gates, derates and uncertainty, must come within 5% of
+the period (44 ps) before routing starts.
 
 LVT is the base flavour. Timing repair swaps cells to SLVT where a path needs
 it, and the share must stay under 28% of cells.
@@ -206,8 +208,10 @@ M0    entry address register drives the SRAM address, D0 and D1 (or D2 and D3)
 M1    SRAM read, 2:1 bank select, descriptor registers
 M2    absolute difference per element for both lanes, distance registers
       (8 bits per element)
-M3    sum of 16 elements per half lane, 12-bit partial-sum registers
-M4    low half plus high half, 13-bit distance register with its entry index
+M3    16 elements per half lane reduced to a sum word and a carry word,
+      both registered (12 bits each)
+M4    the four words of a lane compressed to two and added (one 13-bit add),
+      distance register with its entry index
 M5    top-two update (one-cycle loop)
 ===== ==========================================================================
 
@@ -228,6 +232,11 @@ stays invalid and the match is accepted. With no entries no query is accepted.
 The lane keeps its query's position (36 bits) and index (8 bits) until the
 builder has written the correspondence, because the staging registers are
 refilled early in the next pass.
+
+No carry leaves bit 11 of a half lane's words, because each word is at most
+the half's sum (16 x 255 = 4,080). The four words of a lane therefore add to
+the distance exactly, and the only carry-propagate add of the sum is the one
+in M4.
 
 Transform convention
 ====================
@@ -258,6 +267,20 @@ maps the upper 16 bits to an index in [0, C) by multiply-high, rounded down::
 
 Hypothesis h (0 to H-1) takes draws 3h, 3h+1 and 3h+2 as its triplet.
 
+In hardware the LFSR register is loaded in every cycle in which the scoring
+control is idle, with the snapshot's SEED already advanced by one draw. The
+first draw of a frame, which falls in the last idle cycle, finds that value in
+place, so the seed multiplexer is driven from the registered phase and not
+from the end of matching. Every later draw advances the register from its own
+value. The indices are the same as with a seed loaded at the frame start.
+
+The multiply-high takes two cycles after a draw. The first forms the two byte
+slices s[31:24] x C and s[23:16] x C as sum and carry words and joins three
+of the four. The second compresses the rest to two words and makes one
+carry-propagate add, whose bits 23 to 16 are the index. The decision to draw
+the next group's triplets comes from a budget compare that is registered one
+cycle earlier, which keeps the compare off the LFSR's load enable.
+
 Solver
 ======
 
@@ -281,27 +304,36 @@ S0    correspondence address
 S1    SRAM read into each lane's coordinate registers
 S2    nine products R(i,j) * p(j), each split into two 12 x 6 halves, and each
       half reduced to a sum row and a carry row
-S3    sum and carry rows added
-S4    halves joined, each product rounded half up to an integer, t - q formed
-S5    row sums of the rounded products plus t - q, each component limited to
-      +-2047
+S3    sum and carry rows added into the two halves, with the rounding constant
+      512 added into the low half
+S4    integer part of each rounded product taken as two parts and a carry,
+      each row summed with t and -q in carry-save form, the low four bits
+      added, row sum and carry words registered
+S5    row sum and carry words added, each component limited to +-2047
 S6    three squares of the limited components, split and reduced as in S2
-S7    sum and carry rows added
-S8    halves joined
-S9    sum of squares (24 bits) compared with the threshold, inlier flag
+S7    sum and carry rows added into the two halves of each square
+S8    the six half squares and the inverted threshold compressed to a sum and
+      a carry word, carry generate and propagate of six 4-bit groups registered
+S9    group carries resolved into the sign of the margin, inlier flag
 S10   inlier counter (one-cycle loop)
 ===== ==========================================================================
 
 Each product is a signed 24-bit value with 10 fraction bits and is rounded on
 its own, ``(x + 512) >> 10`` with an arithmetic shift, before the three rounded
 products of a row are summed. Rounding the row sum instead gives different
-inlier decisions near the threshold.
+inlier decisions near the threshold. The lane never adds up a product on its
+own. With the product split as high x 64 + low and 512 already in the low
+half, the rounded value is high[17:4] + low[17:10] plus the carry out of
+high[3:0] + low[9:6], and these three terms enter the row sum directly.
 
 A correspondence is an inlier when ``r_x^2 + r_y^2 + r_z^2 <= THRESHOLD``. The
 threshold is a 21-bit field, so it is at most 2,097,151, which is below
 2047^2 = 4,190,209. A component that reaches the limit therefore always fails
 the test, and limiting never changes a decision. Three limited squares sum to
-at most 12,570,627, which fits in 24 bits.
+at most 12,570,627, which fits in 24 bits. The lane does not form the sum
+itself. It adds the inverted threshold to the squares in 25 bits, which gives
+the margin s - THRESHOLD - 1, and the correspondence is an inlier exactly when
+the margin is negative. Only the sign bit of the margin is resolved.
 
 The count of a hypothesis is its number of inliers over all C correspondences
 (0 to 256). A degenerate hypothesis occupies its lane slot, scores 0 and counts
@@ -316,6 +348,12 @@ model is found when the best count is above 0. If no model is found the result
 carries R = I, t = 0, a count of 0 and hypothesis index 0, as given in
 `Interface <interface.rst>`__ with the other special cases (H = 0, C below 3 and
 a zero seed).
+
+When scoring of a frame begins, only the best count and hypothesis index are
+cleared. R and t sit behind their own clock gate and are written only when a
+hypothesis replaces the best. While the best count is 0 the best model shows
+R = I and t = 0 in their place. A hypothesis replaces the best only with a
+count of at least 1, so a count of 0 always means that no model was found.
 
 Scoring lanes and size
 ======================
@@ -412,9 +450,14 @@ stage. Each ``scan_out`` bit is ANDed with ``test_mode``, so it is constant in
 reset in the design is synchronous, including the reset synchronizers.
 
 Clock gates (``ICGx1_ASAP7_75t_L`` behind ``kr_clock_gate``) sit on every
-enabled register bank: query, staging, descriptor, hypothesis, solver slices,
-best model and the configuration snapshot. ``test_mode`` drives the test enable
-of every gate, so all gated clocks run during scan. A register behind a gate
+enabled register bank: query, staging, descriptor, hypothesis, the coordinate
+registers of each scoring lane, solver slices, best model and the configuration
+snapshot. A scoring lane's coordinate gate is open while the lane holds a
+hypothesis that is within the budget and not degenerate. Each lane has its own
+gate, so synthesis keeps each lane's coordinate register apart instead of
+merging it with the other lanes' copies. The best model has one gate for its
+count and index and one for R and t. ``test_mode`` drives the test enable of
+every gate, so all gated clocks run during scan. A register behind a gate
 either has no reset or its gate enable includes the reset.
 
 Floorplan
@@ -464,7 +507,8 @@ gets taps.
 region                              x (um)          y (um)   contents
 =================================== =============== ======== ====================================================
 D0 MY, west channel, D2 R0          0-17, 17-32,    46-130   low-half descriptor register, low halves of both
-                                    32-49                    lanes' query and distance registers, low partial sums
+                                    32-49                    lanes' query and distance registers, low sum and
+                                                             carry words
 around K                            49-79           46-55,   top-two units, match control
                                                     75-130
 D1 MY, east channel, D3 R0          79-95, 95-111,  46-130   the same for the high halves
@@ -483,11 +527,11 @@ east middle                         127-194         42-88    scoring lanes, best
 
 Splitting each descriptor into halves held by two pairs of SRAMs turns the
 256-bit fan-out to both lanes into two local 128-bit fan-outs, one on each side
-of K. Only the four 12-bit partial sums cross K, on M5 and above. The write
-data for the high halves and the positions cross the die on M5 to M7 with one
-register stage. The position and correspondence SRAMs face each other across
-the east middle, where the builder reads one pair and writes the other, and
-the scoring lanes read the second.
+of K. Only the partial sums cross K, as the 12-bit sum and carry words of each
+half lane, on M5 and above. The write data for the high halves and the
+positions cross the die on M5 to M7 with one register stage. The position and
+correspondence SRAMs face each other across the east middle, where the builder
+reads one pair and writes the other, and the scoring lanes read the second.
 
 Bit slices
 ----------
