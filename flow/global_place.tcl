@@ -15,6 +15,7 @@ remove_buffers
 # Buffer every port, so that no outside load or driver reaches the logic.
 # Inputs held by case analysis (scan_en, test_mode) are skipped, since they never switch.
 buffer_ports -inputs -outputs -buffer_cell $::env(PL_PORT_BUFFER)
+global_connect
 
 # Place by wire length around the fixed macros, pins and keep-out. Timing is
 # left to the repair stage: at 100,000 cells the timing-driven mode spent over
