@@ -6,7 +6,12 @@ read_sdc $::env(PL_SDC)
 set_parasitics
 set_flow_dont_use
 
-# Legalize and check
+# Legalize, then repair what legalization moved. Cells around the seated bit
+# slices move furthest, and the coordinate registers' long nets lost up to
+# 110 ps there (run r05).
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -max_utilization $::env(PL_MAX_UTILIZATION)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
