@@ -99,7 +99,11 @@ report_tns -max
 
 # Repair setup at the slow corner, then hold at both
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -max_utilization $::env(PL_MAX_UTILIZATION)
+# Repair hold with scan_en and test_mode free, so that the scan paths of
+# shift mode are repaired together with the functional ones
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_utilization $::env(PL_MAX_UTILIZATION)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -27,7 +27,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
+# Repair hold with scan_en and test_mode free, so that the scan paths of
+# shift mode are repaired together with the functional ones
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(PL_MAX_UTILIZATION)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0 -max_utilization $::env(PL_MAX_UTILIZATION)
 detailed_placement
 check_placement
