@@ -39,13 +39,6 @@ from = ["core_rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "outside pins, synchronized in their own domain"
 
-# Scan inputs, which reach only the scan input of a chain's first flop
-[[crossing]]
-scheme = "static"
-from = ["scan_in*"]
-modes = ["func"]
-reason = "scan_en is 0 in functional mode, so a scan input is never captured"
-
 # Four-phase handshakes and the other domain's reset
 [[crossing]]
 scheme = "synchroniser"
@@ -60,9 +53,8 @@ from = ["u_cfg_send.payload", "u_event_send.flags"]
 modes = ["func"]
 reason = "held stable while its request is up, and captured only under the synchronized request"
 
-# Scan shift
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "apb_presetn", "u_cfg_send.request", "u_cfg_receive.acknowledge", "u_cfg_receive.cfg_valid", "u_event_send.request", "u_event_receive.acknowledge", "u_rst_core.stage2_q", "u_rst_apb.stage2_q", "u_cfg_send.payload", "u_event_send.flags"]
-modes = ["shift"]
-reason = "in shift every flop takes its scan input, and no chain crosses between the clocks"
+# Ports that the logic does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word-aligned, so the two low address bits are ignored, and the slave decodes an access in its setup phase, so the access phase is never waited for"
