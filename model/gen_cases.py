@@ -15,8 +15,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.frame import (  # noqa: E402
     ERR_ORDER, ERR_OVERFLOW, ERR_RESYNC, ERR_SOF, ERR_TLAST, MAP_DESCRIPTOR, MAP_POSITION,
-    QUERY_DESCRIPTOR, QUERY_POSITION, Beat, Config, Entry, Query, encode_descriptor,
-    encode_position, limit, output_beats, round_product, run, signed)
+    MAX_QUERIES, QUERY_DESCRIPTOR, QUERY_POSITION, Beat, Config, Entry, Query, count_inliers, draw,
+    encode_descriptor, encode_position, flatten_rotation, limit, output_beats, round_product, run,
+    signed)
+from model.solver import solve  # noqa: E402
 from model.hexfile import write_config, write_input, write_output  # noqa: E402
 
 CASE_DIR = Path(__file__).resolve().parents[1] / "tests" / "cases"
@@ -523,6 +525,87 @@ def late_winner(problems):
     if expect_frames(problems, results, 1):
         expect_counts(problems, results[0], 40, 32, 32, 256)
         expect_model(problems, results[0], True, 0.2)
+    return config, beats, results
+
+
+def index_step(state, count, margin=512):
+    """Return 1 or -1 when (s >> 16) * C lies within margin below or above an index step, else 0."""
+    product = (state >> 16) * count
+    low = product % 65536
+    if low >= 65536 - margin and (product >> 16) + 1 < count:
+        return 1
+    if low < margin and product >= 65536:
+        return -1
+    return 0
+
+
+def single_result(correspondences, indices, threshold):
+    """The model found by one hypothesis on the given indices, or None."""
+    p = [correspondences[i].query_position for i in indices]
+    q = [correspondences[i].map_position for i in indices]
+    rot, trans, degenerate = solve(p, q, len(set(indices)) < 3)
+    if degenerate:
+        return None
+    rot = flatten_rotation(rot)
+    trans = tuple(int(v) for v in trans)
+    count = count_inliers(rot, trans, correspondences, threshold)
+    return (rot, trans, count) if count > 0 else None
+
+
+def step_frames(config, beat_limit):
+    """Frames of eight entries and C queries, one for each C at which a step matters."""
+    states = []
+    state = config.seed
+    for _ in range(3):
+        state, _ = draw(state, 1)
+        states.append(state)
+    frames = []
+    total = 0
+    for count in range(3, MAX_QUERIES + 1):
+        steps = [index_step(state, count) for state in states]
+        if not any(steps):
+            continue
+        if total + 2 * (8 + count) > beat_limit:
+            break
+
+        # Keep the frame when moving an index across its step changes the result
+        scene = Scene(2000 + count)
+        scene.add_entries(8)
+        beats = frame_beats(scene.entries, [scene.query(k % 8) for k in range(count)])
+        result = run(beats, config)[0]
+        if len(result.correspondences) != count:
+            continue
+        indices = list(result.hypotheses[0].indices)
+        reference = single_result(result.correspondences, indices, config.threshold_field)
+        for k, step in enumerate(steps):
+            moved = list(indices)
+            moved[k] += step
+            if step and single_result(result.correspondences, moved, config.threshold_field) != reference:
+                frames.append(beats)
+                total += len(beats)
+                break
+    return frames
+
+
+@case
+def index_steps(problems):
+    # Score one hypothesis a frame, so that each result depends on all three draws. The frames take
+    # the values of C at which a draw's product lies within 512 of an index step and moving the index
+    # across that step changes the result. A carry error in the low product bits shows only there.
+    def enough(seed):
+        config = Config(seed=seed, threshold=0x100, budget=1, control=0)
+        return len(step_frames(config, 1590)) >= 8
+
+    seed = first_seed(range(0x1000, 0x1040), enough)
+    problems.expect(seed is not None, "no seed gives eight frames with a draw next to an index step")
+    config = Config(seed=seed or 0x1000, threshold=0x100, budget=1, control=0)
+    frames = step_frames(config, 1590)
+    beats = [beat for frame in frames for beat in frame]
+    results = run(beats, config)
+    if expect_frames(problems, results, len(frames)):
+        for result in results:
+            expect_counts(problems, result, 8, None, None, 1)
+        print(f"  seed {config.seed:#010x}, C = {' '.join(str(len(r.correspondences)) for r in results)}")
     return config, beats, results
 
 

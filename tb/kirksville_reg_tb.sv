@@ -741,6 +741,7 @@ module kirksville_reg_tb;
     task automatic test_residual();
         run_case("residual", 1'b0);
         run_case("rounding", 1'b0);
+        run_case("index_steps", 1'b0);
     endtask
 
     task automatic test_small();

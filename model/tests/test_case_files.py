@@ -11,7 +11,7 @@ CASE_DIR = Path(__file__).resolve().parents[2] / "tests" / "cases"
 CASE_NAMES = [
     "workload", "workload_list", "half_accept", "residual", "rounding", "one_entry", "zero_seed",
     "budget_zero", "map_empty", "no_queries", "odd_q", "c_small", "h_one", "h_max", "late_winner",
-    "far_descriptors", "max_map",
+    "index_steps", "far_descriptors", "max_map",
     "overflow", "err_order", "err_tlast", "err_sof", "resync", "after_reset", "small_a", "small_b"]
 
 

@@ -1,0 +1,57 @@
+==================================
+r05: fan-out copies and carry-save
+==================================
+
+The flow of commit 1a53f59 on the RTL of commit ca0b573, with two lanes. Run
+r04 showed two causes behind almost every failing path. Wide control
+registers, the solver slice's write-back and MAC controls above all, drove
+several hundred loads each, and repair buffered them as linear chains of up to
+eleven buffers (about 250 ps before the logic began). The remaining adders were
+carry-propagate adds at the end of carry-save trees, which synthesis mapped as
+ripple chains, in the matcher's 16-element sums, the scoring lanes' row sums
+and squares, and the sampler's multiply.
+
+The RTL now keeps a copy of each such control for every group it drives (at
+most about 30 loads a copy, kept apart in synthesis by a keep attribute), folds
+the solver elements' operand multiplexers into their one-hot selects, and
+passes sum and carry words between stages where a ripple add used to end a
+stage. No cycle changed: the bench still measures 33,686 cycles for the
+reference frame. Two flow changes came with it. Placement buffers every port,
+and repair releases ``scan_en`` and ``test_mode`` from their case analysis
+while it buffers nets, since the functional constraints hold them constant and
+repair left the 12,710-pin scan enable unbuffered.
+
+.. image:: r05_placed.png
+   :width: 600
+
+========================= ============== ============== ============= ============
+stage                     r04 WNS (ps)   r05 WNS (ps)   r04 TNS (ps)  r05 TNS (ps)
+========================= ============== ============== ============= ============
+global placement          -9,957         -3,053         -13,722,841   -2,625,859
+after repair              -194           +20            -96,539       0
+after detailed placement  -193           +3.2           -99,352       0
+========================= ============== ============== ============= ============
+
+Repair met the clock with its 20 ps margin, but the first pass of this run
+lost up to 110 ps in detailed placement::
+
+    u_back.lane0.u_score_lane0.rows_q[478]/D    830.82   922.40   -91.58
+    ... 14 endpoints, all fed by u_back.lane0.u_score_lane0.coord_q
+
+The coordinate registers are seated in the correspondence SRAMs' channel by
+the bit-slice script, so their nets to the lane's multipliers are long, and the
+legalizer moved the buffers on them. The detailed placement stage now repairs
+setup once more after legalizing (14 endpoints, 2 buffers and 41 resized cells)
+and legalizes again, which gave the figures in the table.
+
+Synthesis gave 92,851 cells (93,146 in r04). After placement there are 97,783
+cells, 2,078 of them SLVT (2.1%), at 57% of the core. Hold at FF with ideal
+clocks is -11.2 ps. Every bit-slice register stands on its site. The worst
+path is now a solver partial product::
+
+    Startpoint: u_back.u_solver.g_slice[0].u_slice.g_multiplier[1].multiplicand_q[0]
+    Endpoint:   u_back.u_solver.g_slice[0].u_slice.g_multiplier[1].u_multiplier.middle_q[17]
+    slack (MET)  3.2
+
+What was not checked at this stage: clock tree, routing and the sign-off run,
+which follow in the same run from this database.
