@@ -3,9 +3,8 @@ Runs
 ====
 
 Each run that decided something has its own record in this folder. Timing is
-at SS with ideal clocks, 5% derates and 27 ps setup uncertainty; hold is at FF.
-No run has reached the clock tree or routing yet, so the overflow and DRC
-columns are empty.
+at SS with 5% derates and 27 ps setup uncertainty, with ideal clocks up to
+detailed placement and propagated clocks from the clock tree on; hold is at FF.
 
 === ======= ==================== ======== ======== ========= ======== ======= ======= ===================
 run commit  stage reached        WNS (ps) TNS (ps) hold (ps) overflow DRC     cells   area (um2)
@@ -14,7 +13,9 @@ r01 56fbf92 synthesis, 1-3 lanes                                              92
 r02 1209df8 detailed placement   -522     -951,209 -11.1     not run  not run 104,545 55% of core
 r03 56fbf92 detailed placement   -593     -503,710 -11.1     not run  not run 94,162  22,228 cells+macros
 r04 f499257 detailed placement   -193     -99,352  -11.0     not run  not run 95,554  22,820 cells+macros
+r05 1a53f59 detailed placement   +3.2     0        -11.2     not run  not run 97,783  23,482 cells+macros
 === ======= ==================== ======== ======== ========= ======== ======= ======= ===================
 
 Records: `r01 <r01_lane_count.rst>`__, `r02 <r02_first_placement.rst>`__,
-`r03 <r03_buffer_removal.rst>`__, `r04 <r04_pipeline_fixes.rst>`__.
+`r03 <r03_buffer_removal.rst>`__, `r04 <r04_pipeline_fixes.rst>`__,
+`r05 <r05_fanout_and_carry_save.rst>`__.

@@ -11,15 +11,15 @@ correspondence list when enabled, leave on a 128-bit AXI4-Stream. Software
 programs it over APB. The block is one flat ASAP7 hard macro, `kirksville_reg`,
 clocked at 1.125 GHz, with eight SRAMs and two scoring lanes.
 
-![Placed layout, run r04](runs/r04_placed.png)
+![Placed layout, run r05](runs/r05_placed.png)
 
-The picture is the placed design of run r04 (commit f499257): descriptor SRAMs
+The picture is the placed design of run r05 (commit 1a53f59): descriptor SRAMs
 in two pairs along the north, position SRAMs north-east, correspondence SRAMs
 south-east, and the keep-out west of centre.
 
 The design is **not signed off**. The RTL, model and testbench are complete and
-pass; the layout reaches detailed placement, and its slow-corner timing is
-still well short of the clock (see Status).
+pass, and the placed design meets the clock at SS. The clock tree, routing and
+the full sign-off run are in progress (see Status).
 
 ## Targets and results
 
@@ -28,20 +28,22 @@ Figures come from the runs named, on the commit given. Runs are described in
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, placed WNS at SS | at least -44 ps before routing, 0 at sign-off | -193 ps after detailed placement | r04, f499257 |
-| placed TNS at SS | | -99,352 ps | r04, f499257 |
-| reference frame (Q 256, M 128, H 128) | at most 35,000 cycles; formula 33,694 | 33,686 cycles | bench workload, f499257 |
-| frame with the list | formula 33,950 | 33,945 cycles | bench list, f499257 |
-| frame with C = 132 of 256 (H 64) | formula 24,994 | 24,989 cycles | bench list, f499257 |
-| cells at two lanes | about 50,000; ceiling 100,000 | 93,146 after synthesis, 95,554 placed | r04, f499257 |
-| SLVT share | at most 28% | 5.8% (5,536 of 95,554 cells) | r04, f499257 |
-| utilization at the floorplan | 54% | 53.36% (cells, taps and macros) | r04, f499257 |
-| outline aspect | 1.5 | 1.500 (core 249.48 x 166.32 um) | r04, f499257 |
-| keep-out 20 x 20 um at (W/3, H/2) | no cells, no M1 to M4 routing | no cells after legalization, blockages on M1 to M4 | r04, and CI on f499257 |
-| bit-slice registers from their sites | at most 2 um after repair | 0.00 um, all 1,652 placed on their sites | r04, f499257 |
-| testbench, twelve runs | all pass | 12 passed | `signoff run --only bench`, f499257 |
-| coverage | 90% of lines and branches | passed | `signoff run --only coverage`, f499257 |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30 and 18 of 20 caught, survivors listed below | `signoff run --only mutants`, 28376b8 |
+| core clock, placed WNS at SS | at least -44 ps before routing, 0 at sign-off | +3.2 ps after detailed placement (ideal clocks) | r05, 1a53f59 |
+| placed TNS at SS | | 0 ps | r05, 1a53f59 |
+| setup after the clock tree, SS | | -3.1 ps, TNS -3.1 ps (one endpoint), hold -0.6 ps at FF | r05, 5e74ea6 |
+| reference frame (Q 256, M 128, H 128) | at most 35,000 cycles; formula 33,694 | 33,686 cycles | bench workload, 324fa41 |
+| frame with the list | formula 33,950 | 33,945 cycles | bench list, 324fa41 |
+| frame with C = 132 of 256 (H 64) | formula 24,994 | 24,989 cycles | bench list, 324fa41 |
+| cells at two lanes | about 50,000; at most 1.5 times the 100,000 of the limits | 92,851 after synthesis, 97,783 placed, 105,769 after the clock tree | r05 |
+| SLVT share | at most 28% | 2.1% (2,078 of 97,783 cells) after placement | r05, 1a53f59 |
+| utilization at the floorplan | 54% | 53.36% (cells, taps and macros) | r05, 1a53f59 |
+| outline aspect | 1.5 | 1.500 (core 249.48 x 166.32 um) | r05, 1a53f59 |
+| keep-out 20 x 20 um at (W/3, H/2) | no cells, no M1 to M4 routing | no cells after legalization, blockages on M1 to M4 | r05, and CI on e9d86c6 |
+| bit-slice registers from their sites | at most 2 um after repair | 0.00 um, every register on its site | r05, 1a53f59 |
+| clock tree at TT (own check) | skew under 30 ps, insertion under 300 ps, clock-pin slew under 60 ps | skew 110 ps, insertion 332 ps (an SRAM), slew 136 ps at a leaf buffer input: not met | r05 clock tree, 5e74ea6 |
+| testbench, twelve runs | all pass | 12 passed | `tb/run_bench.sh`, 324fa41 |
+| coverage | 90% of lines and branches | passed | `signoff run --only coverage`, e9d86c6 (CI) |
+| mutants | 85% of 30, and 70% of 20 in control | 27 of 30 and 18 of 20 caught on e9d86c6 (CI); the new survivor now has a test | `signoff run --only mutants` |
 | setup and hold in both modes, IR drop, DRC, LVS | sign-off | not run: no routed layout yet | |
 
 ## Status
@@ -54,35 +56,36 @@ Closed:
 - Full RTL at two scoring lanes, and the self-checking testbench, which passes
   all twelve runs under the sign-off tool, with coverage and mutants.
 - Constraints for the `func` and `shift` modes, and the flow through detailed
-  placement with scan stitching and the bit-slice script.
+  placement with scan stitching and the bit-slice script. Placed timing at SS
+  meets the clock (run r05).
+- The stages from clock tree to GDS (`make cts`, `grt`, `route`, `eco`,
+  `final`, `gds`, `handoff`) and `make signoff`, which runs the sign-off
+  command and the project's own checks.
 
 Open:
 
-- Timing. Placed WNS at SS is -193 ps against the -44 ps from which routing may
-  start, almost all in the solver's CORDIC element updates and multiplier
-  inputs. The record of run r04 lists the worst paths and the next fixes.
-- Size. At two lanes the design synthesizes to 93,146 cells against the planned
+- The first full pass (run r05) is in progress: clock tree done, routing,
+  ECO, GDS and the full sign-off run not yet recorded.
+- Clock tree. Skew, insertion delay and leaf slew miss the targets of the
+  own check (figures above). The tree builder leaves the gated branches up
+  to 110 ps apart, and two descriptor SRAMs hang on leaf nets 50 um away.
+- Size. At two lanes the design synthesizes to 92,851 cells against the planned
   50,000. The solver slices are about 25,000 cells each against an estimate of
   7,000. One lane would come nearest 50,000 cells but misses the frame-time
   limit (run r01).
-- Clock tree, routing, finishing, GDS and the full sign-off run are not built
-  yet. `make signoff` does not exist yet.
-- Mutant survivors. Of the five survivors on f499257, bit 7 of the output
-  formatter's `done_index_q` adder is now caught: the backpressure runs send a
-  256-entry list under tracker back-pressure, and that mutant fails them (seen
-  on a copy). The other four have no test yet. By reasoning, not by proof, they
-  change nothing visible: an inverted load of `u_back.u_triplet.tri_repeat`
+- Mutant survivors. Four survivors have no test. By reasoning, not by proof,
+  they change nothing visible: an inverted load of `u_back.u_triplet.tri_repeat`
   (two equal indices give identical points, which the solver's collinearity
   rule already marks degenerate), and lost resets of
   `u_front.u_match_ctrl.matched_q`, of the solver sequencer's `sign_compute`
   and of the APB side of `u_cfg_send.u_sync_acknowledge` (each register is
-  rewritten before it is next used).
+  rewritten before it is next used). The survivor added by the sampler's
+  carry-save multiply (bit 9 of `product_sum_q`) fails the new `index_steps`
+  frames on a copy; the sign-off mutant run has not been repeated since.
 - The floorplan check's scan-chain trace follows only direct flop-to-flop
-  connections, so on a database where repair has buffered scan nets it finds
-  9,578 of 12,710 scan flops (run r04). CI runs it before repair, where it finds
-  all of them. No scan shift simulation exists yet.
-- The sign-off `crossings` names in `signoff/kirksville_reg.toml` have not been
-  run against a final netlist.
+  connections. The scan shift simulation (`scripts/scan_shift/`) traces through
+  buffers and passed on the placed database of run r05's first pass; it has not
+  yet run on a routed netlist.
 
 ## Use
 
