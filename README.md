@@ -84,7 +84,7 @@ Open:
   frames on a copy; the sign-off mutant run has not been repeated since.
 - The floorplan check's scan-chain trace follows only direct flop-to-flop
   connections. The scan shift simulation (`scripts/scan_shift/`) traces through
-  buffers and passed on the placed database of run r04 (12,710 flops); it has not
+  buffers and passed on the clock-tree database of run r05 (14,201 flops on 8 chains); it has not
   yet run on a routed netlist.
 
 ## Use
