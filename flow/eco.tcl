@@ -60,11 +60,15 @@ foreach inst $changed {
 puts "eco: [llength $changed] cells changed, $unrouted nets unrouted"
 global_route -end_incremental
 
-# Fill and route the changed nets in detail
+# Fill, and route the changed nets in detail. With nothing changed the
+# routing stands as it was, and the detailed router, which takes about 20
+# minutes however small the change, is not run.
 filler_placement $::env(FILL_CELLS)
 global_connect
-detailed_route -bottom_routing_layer $::env(DRT_BOTTOM_LAYER) -top_routing_layer $::env(DRT_TOP_LAYER) \
-    -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+if {$unrouted > 0} {
+    detailed_route -bottom_routing_layer $::env(DRT_BOTTOM_LAYER) -top_routing_layer $::env(DRT_TOP_LAYER) \
+        -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+}
 check_antennas -report_file $reports/5_3_antennas.rpt
 
 # Write the database before extraction, which drops the router's patches
