@@ -5,11 +5,12 @@ design = "design.json"
 
 [vars]
 odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
 [files]
 synth = "build/flow/1_synth.v"
 odb = "$odb"
-gds = "build/flow/6_final.gds"
+gds = "$gds"
 
 [[mode]]
 name = "func"
