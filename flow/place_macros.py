@@ -82,4 +82,16 @@ for inst, x, y, orient in placements:
     print(f"place_macros: {inst.getName()} {orient} at ({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f})"
           f" to ({box.xMax() / dbu:.3f}, {box.yMax() / dbu:.3f})")
 
+# Keep the placer out of the channel of every pair. Only the bit-slice
+# registers, which the slice script seats there, and repair buffers stand in
+# it. With the channels open to the placer (run r05), global routing overflowed
+# around the mouths of the two descriptor channels.
+for inst, x, y, orient in placements:
+    if orient != "MY":
+        continue
+    box = inst.getBBox()
+    blockage = odb.dbBlockage_create(block, box.xMax(), box.yMin(), box.xMax() + channel, box.yMax())
+    blockage.setSoft()
+    print(f"place_macros: soft blockage over the channel east of {inst.getName()}")
+
 design.writeDb(stage_out)

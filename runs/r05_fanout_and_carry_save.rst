@@ -55,3 +55,39 @@ path is now a solver partial product::
 
 What was not checked at this stage: clock tree, routing and the sign-off run,
 which follow in the same run from this database.
+
+Clock tree
+----------
+
+The tree was built from this placed database by ``make cts`` at commit 5e74ea6
+(LVT buffers BUFx4 to BUFx12, clock wires estimated on M5, clusters of 20
+sinks within 40 um). The SRAM clock pins were held off the tree and then hung
+on the nearest leaf net of the register tree. Setup and hold were then
+repaired at SS and FF with the constraints read again, so that the port
+budgets count from the registers' mean clock arrival, and with ``scan_en`` and
+``test_mode`` free for the hold repair, so that the scan paths of shift mode
+were repaired too::
+
+    cts: before repair   worst slack max -140.88   worst slack min -85.75   tns max -3263.78
+    [INFO RSZ-0045] Inserted 418 buffers, 15 to split loads.
+    [INFO RSZ-0046] Found 3942 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4515 hold buffers.
+    cts: after repair    worst slack max -3.13    worst slack min -0.57    tns max -3.13
+
+The design then holds 105,769 cells at 59% of the core. The own clock-tree
+check (``scripts/check_clock_tree.tcl``, TT, placement estimates) misses all
+three targets::
+
+    FAIL core_clk/latency: worst 332.3 ps at u_front.u_pos1.u_macro/clk, 25 of 14025 sinks at or above 300.0
+    FAIL core_clk/skew: 109.7 ps, 203.3 ps at u_front.u_loader.slot1_position_q[2]/CLK
+         to 313.0 ps at u_front.u_match_ctrl.desc_low_ce_q/CLK, against 30.0
+    FAIL core_clk/slew: worst 136.3 ps at clkbuf_leaf_10_u_front.u_loader.slot1_clk/A, 112 of 16104 pins at or above 60.0
+    PASS apb_clk/skew: 16.4 ps      PASS apb_clk/slew: worst 31.3 ps
+
+The skew lies between branches behind different clock gates, which the tree
+builder balances only coarsely, and the SRAMs are late because two descriptor
+SRAMs hang on leaf nets whose drivers stand 49 and 54 um away. A dry run on the
+r04 database with balanced levels, SLVT buffers and 40 um between trunk
+buffers gave a worse tree (163 ps of skew), so those settings were not kept.
+The scan shift simulation passed on this database: eight chains of 184 to
+2,003 flops, 14,201 flops in all, a 4,070-bit pattern with no error.
