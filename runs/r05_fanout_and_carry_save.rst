@@ -91,3 +91,50 @@ r04 database with balanced levels, SLVT buffers and 40 um between trunk
 buffers gave a worse tree (163 ps of skew), so those settings were not kept.
 The scan shift simulation passed on this database: eight chains of 184 to
 2,003 flops, 14,201 flops in all, a 4,070-bit pattern with no error.
+
+Global routing
+--------------
+
+``make grt`` on the clock-tree database did not finish: after 45 minutes of the
+router's extra iterations against overflow it was stopped. A diagnostic run of
+the same router on the same database, with 15 extra iterations and congestion
+allowed, gave the figures below and the map::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              871561        385311           44.21%             3 /  1 / 615
+    M3             1189193        569720           47.91%             0 /  6 / 1235
+    M4              915360        332040           36.27%             5 /  1 / 1800
+    M5              962731        306944           31.88%             1 /  3 / 1274
+    M6              704889        205854           29.20%             4 /  1 / 3329
+    M7              712471         88231           12.38%             0 /  5 / 989
+    Total          5356205       1888100           35.25%            13 / 17 / 9242
+    [INFO GRT-0018] Total wirelength: 1320577 um
+
+.. image:: r05_congestion.png
+   :width: 600
+
+The map (``flow/congestion_map.py`` on the router's congestion report) shows
+the overflow in grid cells, yellow to red, over the macros in grey. Only 35% of
+the routing resources are used, but the overflow sits in two rings around the
+lower ends of the descriptor channels, between D0 and D2 and between D1 and
+D3, and on M5 to M7 over D2. The nets named in the report are the matcher
+lanes' element differences and the loader's staging registers. The placer had
+filled the 15 um channels with logic around the bit-slice columns, so every
+net of those columns and of that logic leaves through the channel's mouth.
+The same router found no such overflow around the position and store pairs.
+
+Not met and next
+----------------
+
+The run stops at global routing, so it has no detailed routing, DRC, GDS or
+sign-off figures, and the clock tree misses its own targets. The placement
+now keeps a soft blockage over every SRAM channel, so that only the seated
+bit-slice registers and repair buffers stand there; the next run starts from
+that floorplan. Hanging each SRAM on a buffer of its own next to its clock
+pin would take the SRAMs' 50 um leaf wires out of the clock tree.
+
+The logic checks of the sign-off command were run on the database of the
+first pass of this run (``--only size,equiv,rtl,structure,crossings``): size,
+equivalence and the RTL comparison passed; structure named three unread APB
+inputs and crossings two entries that matched nothing, and both are mended in
+the configuration.
