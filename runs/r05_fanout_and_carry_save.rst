@@ -95,8 +95,9 @@ The scan shift simulation passed on this database: eight chains of 184 to
 Global routing
 --------------
 
-``make grt`` on the clock-tree database did not finish: after 45 minutes of the
-router's extra iterations against overflow it was stopped. A diagnostic run of
+``make grt`` on the clock-tree database did not finish: after 75 minutes of
+global routing, most of it in the router's extra iterations against overflow,
+it was stopped. A diagnostic run of
 the same router on the same database, with 15 extra iterations and congestion
 allowed, gave the figures below and the map::
 

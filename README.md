@@ -18,8 +18,10 @@ in two pairs along the north, position SRAMs north-east, correspondence SRAMs
 south-east, and the keep-out west of centre.
 
 The design is **not signed off**. The RTL, model and testbench are complete and
-pass, and the placed design meets the clock at SS. The clock tree, routing and
-the full sign-off run are in progress (see Status).
+pass, and the placed design meets the clock at SS. The first full pass (run
+r05) stops at global routing with overflow at the mouths of the descriptor
+SRAM channels, so there is no routed layout, GDS or full sign-off run yet (see
+Status).
 
 ## Targets and results
 
@@ -44,6 +46,7 @@ Figures come from the runs named, on the commit given. Runs are described in
 | testbench, twelve runs | all pass | 12 passed | `tb/run_bench.sh`, 324fa41 |
 | coverage | 90% of lines and branches | passed | `signoff run --only coverage`, e9d86c6 (CI) |
 | mutants | 85% of 30, and 70% of 20 in control | 27 of 30 and 18 of 20 caught on e9d86c6 (CI); the new survivor now has a test | `signoff run --only mutants` |
+| global routing | no overflow before detailed routing | 9,242 overflow after 15 extra iterations, 35% of resources used, all at the descriptor channels | r05 diagnostic, 5e74ea6 |
 | setup and hold in both modes, IR drop, DRC, LVS | sign-off | not run: no routed layout yet | |
 
 ## Status
@@ -64,8 +67,13 @@ Closed:
 
 Open:
 
-- The first full pass (run r05) is in progress: clock tree done, routing,
-  ECO, GDS and the full sign-off run not yet recorded.
+- Routing. The first full pass (run r05) stops at global routing: the placer
+  filled the two descriptor SRAM channels with logic around the bit-slice
+  columns, and the router overflows around the channels' mouths (map in the
+  run record). The floorplan now keeps a soft blockage over every channel; the
+  run that tests it has not finished. Detailed routing, the ECO stage, the GDS,
+  the hand-off views and `make signoff` have therefore not run on this design,
+  and RTL freeze is not declared.
 - Clock tree. Skew, insertion delay and leaf slew miss the targets of the
   own check (figures above). The tree builder leaves the gated branches up
   to 110 ps apart, and two descriptor SRAMs hang on leaf nets 50 um away.
