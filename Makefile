@@ -197,12 +197,10 @@ handoff: $(B)/6_final.odb $(B)/6_final.gds flow/handoff.tcl
 	done
 	@ls $(HANDOFF)
 
-# Congestion map at global routing
+# Congestion map at global routing, drawn from the router's report
 congestion: $(B)/5_1_congestion.png
-$(B)/5_1_congestion.png: $(B)/5_1_grt.odb flow/congestion_picture.tcl
-	STAGE_IN=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -gui -threads $(FLOW_THREADS) -log $(B)/5_1_congestion.log flow/congestion_picture.tcl > /dev/null 2>&1 \
-	    || { tail -20 $(B)/5_1_congestion.log; exit 1; }
+$(B)/5_1_congestion.png: $(B)/5_1_grt.odb $(B)/3_place.png flow/congestion_map.py
+	python3 flow/congestion_map.py $(B)/reports/5_1_congestion.rpt $(B)/3_place.def $@
 
 # The project's own checks of the final layout, the clock tree, the frame time,
 # scan shift and reset. Every check runs, and the target fails when any of

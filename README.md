@@ -120,6 +120,11 @@ Other targets:
 | `make floorplan` | outline, macros, keep-out, pins, taps, scan flops, power grid |
 | `make place` | global placement, scan stitching, bit slices, repair, detailed placement |
 | `make picture` | the layout picture of the placed design |
+| `make cts`, `grt`, `route` | clock tree with setup and hold repair, global routing with repair, detailed routing |
+| `make eco`, `final`, `gds` | timing ECO on the routed database, final database with DEF and netlist, GDS |
+| `make congestion` | the congestion map at global routing |
+| `make handoff` | abstract, timing models per corner, parasitics, netlist and constraints under `build/handoff/` |
+| `make signoff` | every stage to GDS, then `signoff run` and the own checks (`make own-checks`) |
 | `bash tb/run_bench.sh` | the testbench's twelve runs in Verilator, without the sign-off tool |
 | `python3 model/gen_cases.py` | regenerate `tests/cases/` from the model |
 
