@@ -43,9 +43,9 @@ Figures come from the runs named, on the commit given. Runs are described in
 | keep-out 20 x 20 um at (W/3, H/2) | no cells, no M1 to M4 routing | no cells after legalization, blockages on M1 to M4 | r05, and CI on e9d86c6 |
 | bit-slice registers from their sites | at most 2 um after repair | 0.00 um, every register on its site | r05, 1a53f59 |
 | clock tree at TT (own check) | skew under 30 ps, insertion under 300 ps, clock-pin slew under 60 ps | skew 110 ps, insertion 332 ps (an SRAM), slew 136 ps at a leaf buffer input: not met | r05 clock tree, 5e74ea6 |
-| testbench, twelve runs | all pass | 12 passed | `tb/run_bench.sh`, 324fa41 |
-| coverage | 90% of lines and branches | passed | `signoff run --only coverage`, e9d86c6 (CI) |
-| mutants | 85% of 30, and 70% of 20 in control | 27 of 30 and 18 of 20 caught on e9d86c6 (CI); the new survivor now has a test | `signoff run --only mutants` |
+| testbench, twelve runs | all pass | 12 passed (16 of 16 items) | `signoff run --only bench`, 3ba7c04 (CI) |
+| coverage | 90% of lines and branches | passed | `signoff run --only coverage`, 3ba7c04 (CI) |
+| mutants | 85% of 30, and 70% of 20 in control | 28 of 30 and 18 of 20 caught, survivors listed below | `signoff run --only mutants`, 3ba7c04 (CI) |
 | global routing | no overflow before detailed routing | 9,242 overflow after 15 extra iterations, 35% of resources used, all at the descriptor channels | r05 diagnostic, 5e74ea6 |
 | setup and hold in both modes, IR drop, DRC, LVS | sign-off | not run: no routed layout yet | |
 
@@ -87,9 +87,9 @@ Open:
   rule already marks degenerate), and lost resets of
   `u_front.u_match_ctrl.matched_q`, of the solver sequencer's `sign_compute`
   and of the APB side of `u_cfg_send.u_sync_acknowledge` (each register is
-  rewritten before it is next used). The survivor added by the sampler's
-  carry-save multiply (bit 9 of `product_sum_q`) fails the new `index_steps`
-  frames on a copy; the sign-off mutant run has not been repeated since.
+  rewritten before it is next used). The survivor that the sampler's
+  carry-save multiply brought in (bit 9 of `product_sum_q` inverted) is now
+  caught by the `index_steps` frames of the residual run.
 - The floorplan check's scan-chain trace follows only direct flop-to-flop
   connections. The scan shift simulation (`scripts/scan_shift/`) traces through
   buffers and passed on the clock-tree database of run r05 (14,201 flops on 8 chains); it has not
