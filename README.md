@@ -110,7 +110,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's unit tests, then `signoff run signoff/kirksville_reg.toml
 --only lock,design,bench,coverage,mutants`, then the flow through global
 placement with its constraint checks, `signoff run --early` on the placed
-database and the floorplan check.
+database and the floorplan check. On a clean clone of 3ba7c04 with an empty
+HOME it passed in about 26 minutes.
 
 Other targets:
 
