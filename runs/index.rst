@@ -14,8 +14,11 @@ r02 1209df8 detailed placement   -522     -951,209 -11.1     not run  not run 10
 r03 56fbf92 detailed placement   -593     -503,710 -11.1     not run  not run 94,162  22,228 cells+macros
 r04 f499257 detailed placement   -193     -99,352  -11.0     not run  not run 95,554  22,820 cells+macros
 r05 1a53f59 detailed placement   +3.2     0        -11.2     not run  not run 97,783  23,482 cells+macros
+r05 5e74ea6 clock tree           -3.1     -3.1     -0.6      not run  not run 105,769 24,327 cells+macros
+r05 5e74ea6 global routing                                   9,242    not run
+r06 3ba7c04 detailed placement   +8.5     0        -8.5      not run  not run 97,586
 === ======= ==================== ======== ======== ========= ======== ======= ======= ===================
 
 Records: `r01 <r01_lane_count.rst>`__, `r02 <r02_first_placement.rst>`__,
 `r03 <r03_buffer_removal.rst>`__, `r04 <r04_pipeline_fixes.rst>`__,
-`r05 <r05_fanout_and_carry_save.rst>`__.
+`r05 <r05_fanout_and_carry_save.rst>`__, `r06 <r06_channel_blockages.rst>`__.
