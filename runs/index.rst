@@ -17,6 +17,8 @@ r05 1a53f59 detailed placement   +3.2     0        -11.2     not run  not run 97
 r05 5e74ea6 clock tree           -3.1     -3.1     -0.6      not run  not run 105,769 24,327 cells+macros
 r05 5e74ea6 global routing                                   9,242    not run
 r06 3ba7c04 detailed placement   +8.5     0        -8.5      not run  not run 97,586
+r06 3ba7c04 clock tree           +1.1     0        -0.6      not run  not run
+r06 3ba7c04 global routing                                   964      not run
 === ======= ==================== ======== ======== ========= ======== ======= ======= ===================
 
 Records: `r01 <r01_lane_count.rst>`__, `r02 <r02_first_placement.rst>`__,

@@ -29,6 +29,30 @@ before, and every bit-slice register stands on its site. The picture shows
 the channels hatched by their blockages, with only the slice columns in their
 lower parts.
 
-The clock tree and global routing of this run were started from this database
-and had not finished when this record was written, so whether the overflow
-is gone is not yet known.
+Clock tree and global routing
+-----------------------------
+
+``make cts`` gave setup +1.1 ps (TNS 0) and hold -0.6 ps at FF after repair,
+with 3,612 hold buffers (4,515 in r05), at 59% of the core. A diagnostic run of
+the global router on this clock-tree database, as in r05 (15 extra iterations,
+congestion allowed), went through two rounds: after the first the router
+dropped the non-default rule of a clock net and started again. Its final
+report::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              871373        391278           44.90%             1 /  0 /  5
+    M3             1189193        597576           50.25%             0 /  1 / 12
+    M4              915360        342472           37.41%             2 /  0 / 175
+    M5              962731        332845           34.57%             0 /  1 / 15
+    M6              704889        209188           29.68%             2 /  0 / 740
+    M7              712471         89230           12.52%             0 /  2 / 17
+    Total          5356017       1962589           36.64%             5 /  4 / 964
+
+.. image:: r06_congestion.png
+   :width: 600
+
+The overflow fell from 9,242 to 964, and the channel mouths are clear. What is
+left lies on M6 over D2 and D1, the SRAMs east of each descriptor channel,
+where the wires to the bit-slice columns cross the macros. The flow's own
+``make grt`` was still running when this record was written, and detailed
+routing has not started, so no DRC, GDS or sign-off figure exists for this run.

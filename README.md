@@ -46,7 +46,7 @@ Figures come from the runs named, on the commit given. Runs are described in
 | testbench, twelve runs | all pass | 12 passed (16 of 16 items) | `signoff run --only bench`, 3ba7c04 (CI) |
 | coverage | 90% of lines and branches | passed | `signoff run --only coverage`, 3ba7c04 (CI) |
 | mutants | 85% of 30, and 70% of 20 in control | 28 of 30 and 18 of 20 caught, survivors listed below | `signoff run --only mutants`, 3ba7c04 (CI) |
-| global routing | no overflow before detailed routing | 9,242 overflow after 15 extra iterations, 35% of resources used, all at the descriptor channels | r05 diagnostic, 5e74ea6 |
+| global routing | no overflow before detailed routing | 964 overflow after the router's extra iterations, 37% of resources used, on M6 over two descriptor SRAMs (r05 without channel blockages: 9,242) | r06 diagnostic, 3ba7c04 |
 | setup and hold in both modes, IR drop, DRC, LVS | sign-off | not run: no routed layout yet | |
 
 ## Status
@@ -70,8 +70,10 @@ Open:
 - Routing. The first full pass (run r05) stops at global routing: the placer
   filled the two descriptor SRAM channels with logic around the bit-slice
   columns, and the router overflows around the channels' mouths (map in the
-  run record). The floorplan now keeps a soft blockage over every channel; the
-  run that tests it has not finished. Detailed routing, the ECO stage, the GDS,
+  run record). The floorplan now keeps a soft blockage over every channel, and
+  run r06 with it places at +8.5 ps, builds a tree at +1.1 ps, and leaves 964
+  overflow in global routing, on M6 over two descriptor SRAMs. Detailed
+  routing has not started. Detailed routing, the ECO stage, the GDS,
   the hand-off views and `make signoff` have therefore not run on this design,
   and RTL freeze is not declared.
 - Clock tree. Skew, insertion delay and leaf slew miss the targets of the
