@@ -72,8 +72,8 @@ Open:
   columns, and the router overflows around the channels' mouths (map in the
   run record). The floorplan now keeps a soft blockage over every channel, and
   run r06 with it places at +8.5 ps, builds a tree at +1.1 ps, and leaves 964
-  overflow in global routing, on M6 over two descriptor SRAMs. Detailed
-  routing has not started. Detailed routing, the ECO stage, the GDS,
+  overflow in global routing, on M6 over two descriptor SRAMs.
+  Detailed routing, the ECO stage, the GDS,
   the hand-off views and `make signoff` have therefore not run on this design,
   and RTL freeze is not declared.
 - Clock tree. Skew, insertion delay and leaf slew miss the targets of the
