@@ -8,6 +8,12 @@
 # (DRT-1231), which leaves no room for sign-off in one session.
 export ECO_REPAIR = 0
 
+# ECO: hold margin kept on the routed database (ps), and the slew and
+# capacitance margin (%). A pin at 332 ps against the 320 ps limit in run r10
+# lay on a net that global-route estimates put within the limit.
+export ECO_HOLD_MARGIN = 10
+export ECO_SLEW_MARGIN = 10
+
 # Reach along the row on each side of a changed cell within which the
 # neighbours' nets are rerouted as well (um)
 export ECO_NEIGHBOUR_REACH = 1.0

@@ -25,8 +25,12 @@ export DRT_END_ITERATION = 30
 # with cells of that flavour, so the SLVT cells need SLVT fill.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
 
-# ECO: hold margin kept on the routed database (ps), and the slew and
-# capacitance margin (%). A pin at 332 ps against the 320 ps limit in run r10
-# lay on a net that global-route estimates put within the limit.
-export ECO_HOLD_MARGIN = 10
-export ECO_SLEW_MARGIN = 10
+# Repair after global routing: the slew and capacitance margin (%), the hold
+# margin that repair keeps (ps), the worst hold on the rerouted estimate that
+# ends the repair rounds (ps), and the rounds. Run r11's global-route estimate
+# gave hold -8.1 ps where sign-off's fast corner gave -8.2 ps, and three pins
+# that sign-off found over the slew limit at the slow corner were within it here.
+export GRT_SLEW_MARGIN = 30
+export GRT_HOLD_MARGIN = 8
+export GRT_HOLD_TARGET = 3
+export GRT_HOLD_ROUNDS = 4
