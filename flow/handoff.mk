@@ -13,7 +13,7 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef \
 	$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib) \
 	$(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(TOP)_%.sdc)
 
-.PHONY: handoff check-views pin-table
+.PHONY: handoff check-views pin-table integration-tables
 
 # Each view is written by one heavy session, so the views are made one at a time
 .NOTPARALLEL: handoff
@@ -75,3 +75,10 @@ check-views:
 pin-table: $(B)/6_final.odb scripts/pin_table.py
 	$(if $(RUN),,$(error name the run of $(B), for example RUN=r10))
 	$(PYTHON_ODB) scripts/pin_table.py $< doc/integration.rst --run $(RUN)
+
+# Clock, port timing, scan and view check figures of the integration notes,
+# from the files of run RUN. Like check-views, it reads what the run's folders
+# hold and builds nothing.
+integration-tables:
+	$(if $(RUN),,$(error name the run of $(B), for example RUN=r11))
+	python3 scripts/integration_tables.py $(B) $(B)/../signoff/$(TOP) doc/integration.rst --run $(RUN)
