@@ -76,12 +76,16 @@ Open items
 After release 1.0
 -----------------
 
-Later commits go on top of the release and have not been run through
-``make signoff``, so the release's figures are those of its own commit,
-tagged ``v1.0``:
+Later commits go on top of the release. The release's figures are those of
+its own commit, tagged ``v1.0``, and its views stay the hand-off until a new
+release replaces them.
 
 - The placement and clock tree stages mirror cells in a fixed order in place
-  of the tool's mirroring, whose order changed from run to run. Two clock tree
-  runs from run r10's placed database gave byte-identical databases. A run of
-  the flow after this change will differ from r11 in cell orientations and in
-  everything downstream of them.
+  of the tool's mirroring, whose order changed from run to run. A second
+  clock tree run from run r12's placed database at 10 threads gave a
+  byte-identical database.
+- The global routing stage repairs hold in rounds on the rerouted estimate
+  and keeps a 30% slew margin. Run r12 (commit 8b8d7ca, ``make signoff``
+  from a clean checkout) ran both changes: no slew miss, hold at TT met, hold
+  at FF -5.6 ps (20 endpoints) and setup at SS -0.44 ps (2 endpoints). It is
+  not signed off and is not a release (see ``runs/r12_global_route_hold.rst``).

@@ -43,13 +43,21 @@ r11 e04e01c routing repair       -5.2     -5.6     -8.1      0        not run
 r11 e04e01c detailed routing                                          0
 r11 c2163ac routed, SPEF read    +4.1     0        -8.1               0
 r11 c2163ac sign-off             +4.1     0        -8.2               0       106,093
+r12 8b8d7ca detailed placement   +3.8     0        -16.0     not run  not run 96,643
+r12 8b8d7ca clock tree           +10.8    0        +3.9      not run  not run
+r12 8b8d7ca global routing       -44.0    -1,082   -0.1      0        not run
+r12 8b8d7ca routing repair       -2.2     -2.2     +4.0      0        not run
+r12 8b8d7ca detailed routing                                          0
+r12 8b8d7ca routed, SPEF read    -0.4     -0.9     -8.5               0
+r12 8b8d7ca sign-off             -0.4     -0.9     -5.6               0       108,108
 === ======= ==================== ======== ======== ========= ======== ======= ======= ===================
 
 Records: `r01 <r01_lane_count.rst>`__, `r02 <r02_first_placement.rst>`__,
 `r03 <r03_buffer_removal.rst>`__, `r04 <r04_pipeline_fixes.rst>`__,
 `r05 <r05_fanout_and_carry_save.rst>`__, `r06 <r06_channel_blockages.rst>`__,
 `r07 <r07_clean_pass.rst>`__, `r08 <r08_seated_slices.rst>`__,
-`r10 <r10_first_full_pass.rst>`__, `r11 <r11_closure.rst>`__.
+`r10 <r10_first_full_pass.rst>`__, `r11 <r11_closure.rst>`__,
+`r12 <r12_global_route_hold.rst>`__.
 
 From r07 on, global routing rows give timing on the routes before repair. The
 r07 repair row is the state when that run was stopped, during hold repair.
@@ -71,3 +79,6 @@ From r11 on, hold is timed with the scan and test enables free, so each hold
 figure covers both modes. The r11 rows up to detailed routing come from
 commit e04e01c and the rest from c2163ac, whose stage inputs up to detailed
 routing are the same (see the r11 record).
+
+Run r12 ran every stage in one part at commit 8b8d7ca, and its "routed, SPEF
+read" row is its own ECO stage's timing, with the repair off.
