@@ -602,7 +602,14 @@ slew at every clock tree pin  under 60 ps
 ============================= ================================
 
 The targets are measured at TT on the final layout by the project's clock
-tree check. The constraints set no clock-path transition limit, so slew at the
+tree check. The stage balances on estimated wires, and extracted wires widen
+the spread most on long, slow nets high in the tree, so a tree net whose
+slew at SS reaches 45 ps on the estimate is split into groups, and a slow net
+with fewer than four loads gets a repeater halfway to each far load. The
+stage balances the registers to within 8 ps of the latest, because the check
+compares the earliest early arrival with the latest late one, which at one
+corner differ by about 7 ps through the range of the clock pins'
+capacitance. The constraints set no clock-path transition limit, so slew at the
 other corners is judged only by the sign-off command's slew check. The APB
 clock tree is small and local, because the APB registers and the APB side of
 the crossings sit together in the east of the south strip.

@@ -17,10 +17,19 @@ export CTS_BALANCE_WEIGHT = 0.36
 # Split of slow tree nets: the slew that starts a split (ps, slow corner), loads
 # per group, the buffer of the added stage, and how far ahead of the tree's
 # latest register an ungated net's registers must be to get one (ps)
-export CTS_SPLIT_SLEW = 60
+#
+# The split starts well below the 60 ps target because this estimate misses
+# most on slow nets. In run r11, no clock pin under 45 ps here reached 55 ps at
+# the typical corner on extracted wires, while 4 of the 58 pins at 50 to 60 ps
+# reached 60 ps and the wire delay to them moved by up to 10 ps.
+export CTS_SPLIT_SLEW = 45
 export CTS_SPLIT_GROUP = 4
 export CTS_SPLIT_BUFFER = BUFx8_ASAP7_75t_SL
 export CTS_SPLIT_MARGIN = 15
+
+# Repeaters on slow nets with few loads: the least distance from the driver to
+# a load that gets one (um)
+export CTS_REPEAT_DISTANCE = 20
 
 # SRAM branches: tree levels above the registers where the tap is taken, the
 # tap buffer and the buffer that drives the clock pin
@@ -32,7 +41,12 @@ export CTS_SRAM_BUFFER = BUFx12_ASAP7_75t_SL
 # in front of a leaf, the one in front of some registers of a leaf, first
 # guesses of their delays and of the delay that the slower flavour of a leaf
 # buffer adds (ps), and the rounds
-export CTS_SKEW_WINDOW = 12
+#
+# The window is far inside the 30 ps skew target. At one corner the early and
+# late arrivals differ by about 7 ps, because the early one takes the low end of
+# each pin's capacitance range. Extracted wires widened the spread by 15 ps in
+# run r11, about half of it on nets that the split now catches.
+export CTS_SKEW_WINDOW = 8
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 export CTS_DELAY_LEAF_BUFFER = BUFx8_ASAP7_75t_SL
 export CTS_DELAY_STEP = 15

@@ -98,6 +98,20 @@ proc balance_arrival {pin} {
     return [expr {$weight * [get_property $pin arrival_max_rise] + (1.0 - $weight) * [get_property $pin arrival_min_rise]}]
 }
 
+# Spread of the balancing arrival over the core registers
+proc report_spread {label} {
+    set earliest 1e30
+    set latest -1e30
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match ICG* $master] || [string match fakeram* $master]} continue
+        set arrival [balance_arrival $pin]
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    puts [format "cts: registers from %.1f to %.1f ps %s, %.1f ps apart" $earliest $latest $label [expr {$latest - $earliest}]]
+}
+
 # Latest register arrival below a tree net
 proc latest_below {net} {
     set latest -1e30
@@ -164,57 +178,101 @@ estimate_parasitics -placement
 # group gets a buffer at its center. An ungated net is split only when its
 # registers are well ahead of the latest, because there the extra stage adds to
 # the insertion delay.
+#
+# A group buffer does not shorten the wire to a lone far load, so a slow net
+# with fewer than four loads, or one that is still slow after its split, gets a
+# repeater halfway to each slow load that is far from the driver. A near load is
+# slow because its driver is weak, which a repeater does not mend. Repeaters go
+# in above the latest registers too, and the delay rounds then raise the rest of
+# the tree. The port net is left to the port's driver.
 set tree_latest [latest_below $core_root]
 set split_count 0
+set repeat_count 0
 set split_gates {}
-lassign [walk_tree $core_root] nets leaves
-foreach item $nets {
-    lassign $item net gate
-    set points {}
-    set worst 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lassign [$iterm getAvgXY] found x y
-        lappend points [list $iterm $x $y]
-        set worst [expr {max($worst, [get_property [timing_pin $iterm] slew_max])}]
-    }
-    if {$worst < $::env(CTS_SPLIT_SLEW) || [llength $points] < 4} continue
-    if {$gate eq "" && [latest_below $net] + $::env(CTS_SPLIT_MARGIN) > $tree_latest} {
-        puts [format "cts: %s left with %.1f ps, it leads to the latest registers" [$net getName] $worst]
-        continue
-    }
-
-    # Cut the loads into strips by x, then each strip into groups by y
-    set groups [expr {max(2, int(ceil([llength $points] / double($::env(CTS_SPLIT_GROUP)))))}]
-    set strips [expr {int(ceil(sqrt($groups)))}]
-    set strip_size [expr {int(ceil([llength $points] / double($strips)))}]
-    set group_size [expr {int(ceil($strip_size / ceil($groups / double($strips))))}]
-    set points [lsort -real -index 1 $points]
-    for {set first 0} {$first < [llength $points]} {incr first $strip_size} {
-        set strip [lsort -real -index 2 [lrange $points $first [expr {$first + $strip_size - 1}]]]
-        for {set start 0} {$start < [llength $strip]} {incr start $group_size} {
-            set pins {}
-            set sum_x 0
-            set sum_y 0
-            set group [lrange $strip $start [expr {$start + $group_size - 1}]]
-            foreach point $group {
-                lassign $point iterm x y
-                lappend pins [timing_pin $iterm]
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
+set split_nets {}
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set changed 0
+    lassign [walk_tree $core_root] nets leaves
+    foreach item $nets {
+        lassign $item net gate
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} continue
+        set points {}
+        set slow {}
+        set worst 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $iterm $x $y]
+            set slew [get_property [timing_pin $iterm] slew_max]
+            if {$slew >= $::env(CTS_SPLIT_SLEW)} {
+                lappend slow [list $iterm $x $y]
             }
-            set center [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]]
-            insert_buffer -buffer_cell $::env(CTS_SPLIT_BUFFER) -net [get_nets [$net getName]] -load_pins $pins \
-                -location $center -buffer_name clksplit_$split_count
-            incr split_count
+            set worst [expr {max($worst, $slew)}]
         }
+        if {[llength $slow] == 0} continue
+
+        # Repeat the wire to each far slow load
+        if {[llength $points] < 4 || [dict exists $split_nets [$net getName]]} {
+            set first_repeat $repeat_count
+            lassign [$driver getAvgXY] found driver_x driver_y
+            foreach point $slow {
+                lassign $point iterm x y
+                if {abs($x - $driver_x) + abs($y - $driver_y) < $::env(CTS_REPEAT_DISTANCE) * $dbu} continue
+                set middle [list [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}]]
+                insert_buffer -buffer_cell $::env(CTS_SPLIT_BUFFER) -net [get_nets [$net getName]] \
+                    -load_pins [timing_pin $iterm] -location $middle -buffer_name clkrepeat_$repeat_count
+                incr repeat_count
+            }
+            if {$repeat_count > $first_repeat} {
+                puts [format "cts: %s repeated, %.1f ps at %d of %d loads" [$net getName] $worst [llength $slow] [llength $points]]
+                incr changed
+            }
+            continue
+        }
+        if {$gate eq "" && [latest_below $net] + $::env(CTS_SPLIT_MARGIN) > $tree_latest} {
+            if {$pass == 1} {
+                puts [format "cts: %s left with %.1f ps, it leads to the latest registers" [$net getName] $worst]
+            }
+            continue
+        }
+
+        # Cut the loads into strips by x, then each strip into groups by y
+        set groups [expr {max(2, int(ceil([llength $points] / double($::env(CTS_SPLIT_GROUP)))))}]
+        set strips [expr {int(ceil(sqrt($groups)))}]
+        set strip_size [expr {int(ceil([llength $points] / double($strips)))}]
+        set group_size [expr {int(ceil($strip_size / ceil($groups / double($strips))))}]
+        set points [lsort -real -index 1 $points]
+        for {set first 0} {$first < [llength $points]} {incr first $strip_size} {
+            set strip [lsort -real -index 2 [lrange $points $first [expr {$first + $strip_size - 1}]]]
+            for {set start 0} {$start < [llength $strip]} {incr start $group_size} {
+                set pins {}
+                set sum_x 0
+                set sum_y 0
+                set group [lrange $strip $start [expr {$start + $group_size - 1}]]
+                foreach point $group {
+                    lassign $point iterm x y
+                    lappend pins [timing_pin $iterm]
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                }
+                set center [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]]
+                insert_buffer -buffer_cell $::env(CTS_SPLIT_BUFFER) -net [get_nets [$net getName]] -load_pins $pins \
+                    -location $center -buffer_name clksplit_$split_count
+                incr split_count
+            }
+        }
+        if {$gate ne ""} {
+            dict set split_gates $gate 1
+        }
+        dict set split_nets [$net getName] 1
+        puts [format "cts: %s split, %.1f ps at %d loads" [$net getName] $worst [llength $points]]
+        incr changed
     }
-    if {$gate ne ""} {
-        dict set split_gates $gate 1
-    }
-    puts [format "cts: %s split, %.1f ps at %d loads" [$net getName] $worst [llength $points]]
+    estimate_parasitics -placement
+    if {$changed == 0} break
 }
-puts "cts: $split_count buffers split slow tree nets"
+puts "cts: $split_count buffers split slow tree nets, $repeat_count repeaters"
 
 # Take back one builder delay buffer above each split gated tree. The builder
 # delayed these gates to meet the ungated tree, and the split has added a stage
@@ -442,6 +500,7 @@ for {set round 1} {$round <= $::env(CTS_DELAY_ROUNDS)} {incr round} {
 }
 puts "cts: $swap_count leaf buffers slowed"
 puts "cts: $delay_count delay buffers"
+report_spread "after the delay rounds"
 
 # Legalize the tree buffers
 detailed_placement
@@ -480,6 +539,7 @@ check_placement -verbose
 # Report the tree and the repaired timing
 set reports $::env(STAGE_REPORTS)
 estimate_parasitics -placement
+report_spread "after repair"
 puts "cts: after repair"
 report_worst_slack -max
 report_worst_slack -min
