@@ -9,9 +9,12 @@
 export ECO_REPAIR = 0
 
 # ECO: hold margin kept on the routed database (ps), and the slew and
-# capacitance margin (%). A pin at 332 ps against the 320 ps limit in run r10
-# lay on a net that global-route estimates put within the limit.
-export ECO_HOLD_MARGIN = 10
+# capacitance margin (%). The stage's timing of run r11's routed database came
+# within 0.2 ps of sign-off's at SS and FF, so the hold margin covers only the
+# typical corner, which the stage does not time. A pin at 332 ps against the
+# 320 ps limit in run r10 lay on a net that global-route estimates put within
+# the limit.
+export ECO_HOLD_MARGIN = 4
 export ECO_SLEW_MARGIN = 10
 
 # Reach along the row on each side of a changed cell within which the
@@ -27,3 +30,7 @@ export ECO_SLEW_LIMIT = 320
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 export ECO_HOLD_ROUNDS = 6
 export ECO_HOLD_SETUP_GUARD = 60
+
+# Detailed routes of the changed nets, each after unrouting the nets of a cell
+# whose pin lost its access points
+export ECO_ROUTE_ATTEMPTS = 4

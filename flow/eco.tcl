@@ -99,6 +99,53 @@ proc upsize_slow_drivers {} {
     set_max_transition 1e6 [current_design]
 }
 
+# Unroute the signal nets of a cell, and count them
+proc unroute_cell_nets {inst} {
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
+# Route the unrouted nets in detail. The router can stop on a pin that has
+# lost its access points although its net kept its wires (run r11: DRT-1231
+# in the third iteration). Unroute every net of that pin's cell and route
+# again, a bounded number of times.
+proc route_changed_nets {drc_report} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
+        # Keep the router's log, because its error carries only the message ID
+        utl::teeStringBegin
+        set failed [catch {detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $drc_report -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            puts "eco: detailed route done in attempt $attempt"
+            return
+        }
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name]} {
+            error "eco: detailed route stopped: $message"
+        }
+        set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: detailed route stopped on $pin_name, whose cell is not in the design"
+        }
+        set unrouted [unroute_cell_nets $inst]
+        puts "eco: attempt $attempt stopped on $pin_name without an access point, $unrouted more nets of [$inst getName] unrouted"
+    }
+    error "eco: detailed route still stopped after $::env(ECO_ROUTE_ATTEMPTS) attempts"
+}
+
 # Note where every cell stands and what it is
 set before {}
 foreach inst [$block getInsts] {
@@ -266,15 +313,7 @@ foreach inst $changed {
 set neighbours [dict values $neighbours]
 puts "eco: [llength $neighbours] cells within $::env(ECO_NEIGHBOUR_REACH) um of a changed cell"
 foreach inst [lsort -unique [concat $changed $neighbours]] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr unrouted
-        }
-    }
+    incr unrouted [unroute_cell_nets $inst]
 }
 puts "eco: [llength $changed] cells changed, $unrouted nets unrouted"
 
@@ -291,8 +330,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 if {$unrouted > 0} {
     set_routing_layers -signal $::env(DRT_BOTTOM_LAYER)-$::env(DRT_TOP_LAYER)
-    detailed_route \
-        -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+    route_changed_nets $reports/5_3_eco_drc.rpt
 }
 check_antennas -report_file $reports/5_3_antennas.rpt
 
