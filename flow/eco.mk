@@ -2,10 +2,10 @@
 
 # Repair the routed database where its extracted timing misses (1), or only
 # time it and keep the routing as it is (0). Repair is off: in run r11 the
-# repair itself met its margins (hold +10 ps, 3,496 buffers, 9 drivers
-# upsized), but the detailed route of its 18,839 changed nets stopped in its
-# third iteration after 75 minutes on a pin without an access point
-# (DRT-1231), which leaves no room for sign-off in one session.
+# detailed route of its 18,839 changed nets stopped in its third iteration
+# on a pin without an access point (DRT-1231), and a trial on r12's routed
+# database with 2,154 changed nets stopped the same way after 43 minutes,
+# before the retry below existed.
 export ECO_REPAIR = 0
 
 # ECO: hold margin kept on the routed database (ps), and the slew and

@@ -129,19 +129,22 @@ proc route_changed_nets {drc_report} {
             puts "eco: detailed route done in attempt $attempt"
             return
         }
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name]} {
+        set pin_names [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+        if {[llength $pin_names] == 0} {
             error "eco: detailed route stopped: $message"
         }
-        set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        foreach {match pin_name} $pin_names {
+            set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                error "eco: detailed route stopped on $pin_name, whose cell is not in the design"
+            }
+            set unrouted [unroute_cell_nets $inst]
+            puts "eco: attempt $attempt stopped on $pin_name without an access point, $unrouted more nets of [$inst getName] unrouted"
         }
-        if {$inst eq "NULL"} {
-            error "eco: detailed route stopped on $pin_name, whose cell is not in the design"
-        }
-        set unrouted [unroute_cell_nets $inst]
-        puts "eco: attempt $attempt stopped on $pin_name without an access point, $unrouted more nets of [$inst getName] unrouted"
     }
     error "eco: detailed route still stopped after $::env(ECO_ROUTE_ATTEMPTS) attempts"
 }

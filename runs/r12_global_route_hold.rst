@@ -196,11 +196,47 @@ without derates adds about 7 ps from the range of the clock pins'
 capacitance. Split of slow tree nets starts at 60 ps on the estimate, and a
 net with fewer than four loads is never split.
 
+ECO trial on r12's routed database
+==================================
+
+After the run, the ECO stage's repair was tried on r12's routed database
+outside make, with a 4 ps hold margin, in two sessions split before the
+detailed route (8 threads). The repair met its margins on the extracted
+wires before routing:
+
+::
+
+  eco: setup -0.44 ps, hold -8.48 ps, slew slack 11.8% of the limit, 0 clock gates without a clock
+  [INFO RSZ-0046] Found 300 endpoints with hold violations.
+  eco: hold round 1, 0 endpoints under the margin, 0 delay buffers
+  worst slack min 4.01
+  eco: 1182 cells within 1.0 um of a changed cell
+  eco: 284 cells changed, 2154 nets unrouted
+
+Setup repair resized one cell. With a 4 ps margin the stage unrouted 2,154
+nets, against 18,839 at r11's 10 ps. The repair took 8 min 40 s. The detailed
+route's first iteration left 4,454 violations (21 min) and its second 428
+(21 min), and its third stopped at once on two scoring-lane flop pins without
+an access point, as r11's had, 43 min in, with a peak of 39.3 GB:
+
+::
+
+  [ERROR DRT-1231] Pin u_back.lane1.u_score_lane1.square_low_q\[43\]$_DFF_P_/D does not have access point
+  [ERROR DRT-1231] Pin u_back.lane0.u_score_lane0.product_high_q\[2\]$_DFF_P_/SI does not have access point
+
+The trial's script predates the stage's retry, which now reads every such pin
+from the router's log, unroutes the nets of each pin's cell and routes again.
+The retry was run only against a stubbed router, on r12's routed database:
+whether the router routes clean on a second call in the same session, and how
+long that takes, is untested. Whether the two cells were among the changed
+cells or their row neighbours was not traced.
+
 What is open
 ============
 
 - Hold at FF (-5.6 ps, 20 endpoints in func, 21 in shift) and setup at SS
-  (-0.44 ps, 2 endpoints): the ECO stage's repair is off in this run.
+  (-0.44 ps, 2 endpoints): the ECO stage's repair is off in this run, and
+  its trial above met both on extracted wires but did not finish routing.
 - The own clock tree check (skew 41.7 ps, slew 87.7 ps at a split buffer's
   input).
 - The pending row for electrical checks is stale and is taken out after the

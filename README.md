@@ -110,8 +110,11 @@ Open:
   there. The ECO stage, which repairs on the extracted wires, was off in
   r12. Since r12 it keeps a 4 ps hold margin (was 10) and, when the router
   stops on a pin without an access point (DRT-1231, which ended r11's ECO
-  route), unroutes that cell's nets and routes again. Its repair stays off
-  (`ECO_REPAIR = 0`) until a routed trial passes.
+  route), unroutes that cell's nets and routes again. A trial on r12's routed
+  database met hold (+4.0 ps) and setup before routing, with 2,154 nets
+  unrouted, but its route stopped on DRT-1231 after 43 min, before the retry
+  existed; the retry has run only against a stubbed router. The repair stays
+  off (`ECO_REPAIR = 0`) until a routed trial passes.
 - The own clock tree check: skew 41.7 ps against 30, and 87.7 ps of slew at
   a split buffer's input (5 pins over 60 ps). Since r12 the clock tree stage
   splits tree nets from 45 ps of estimated slew, repeats slow nets with few
@@ -148,7 +151,7 @@ It runs the model's unit tests, then `signoff run signoff/kirksville_reg.toml
 --only lock,design,bench,coverage,mutants`, then the mutant proofs
 (`formal/run.py`), then the flow through global placement with its constraint
 checks, `signoff run --early` on the placed database and the floorplan check.
-On a clean clone of d37fec8 with an empty HOME it passed in 21 minutes,
+On a clean clone of 9adf905 with an empty HOME it passed in 21 minutes,
 with a place-and-route run sharing the machine.
 
 Other targets:
