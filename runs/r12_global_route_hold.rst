@@ -228,8 +228,13 @@ The trial's script predates the stage's retry, which now reads every such pin
 from the router's log, unroutes the nets of each pin's cell and routes again.
 The retry was run only against a stubbed router, on r12's routed database:
 whether the router routes clean on a second call in the same session, and how
-long that takes, is untested. Whether the two cells were among the changed
-cells or their row neighbours was not traced.
+long that takes, is untested. Neither cell was changed or unrouted as a row
+neighbour. ``square_low_q[43]`` kept the wires of its D net while its clock
+leaf net and scan enable net were unrouted, because other cells on those
+nets changed. ``product_high_q[2]`` kept all its wires, and a cell one row
+below it had an unrouted net. A rerouted net can therefore take the access
+of a pin whose own net keeps its old wires, so the retry cannot be replaced
+by a wider choice of neighbours alone.
 
 What is open
 ============
