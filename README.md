@@ -151,7 +151,7 @@ It runs the model's unit tests, then `signoff run signoff/kirksville_reg.toml
 --only lock,design,bench,coverage,mutants`, then the mutant proofs
 (`formal/run.py`), then the flow through global placement with its constraint
 checks, `signoff run --early` on the placed database and the floorplan check.
-On a clean clone of 9adf905 with an empty HOME it passed in 21 minutes,
+On a clean clone of 6c48b6e with an empty HOME it passed in 19 minutes,
 with a place-and-route run sharing the machine.
 
 Other targets:
