@@ -226,9 +226,18 @@ an access point, as r11's had, 43 min in, with a peak of 39.3 GB:
 
 The trial's script predates the stage's retry, which now reads every such pin
 from the router's log, unroutes the nets of each pin's cell and routes again.
-The retry was run only against a stubbed router, on r12's routed database:
-whether the router routes clean on a second call in the same session, and how
-long that takes, is untested. Neither cell was changed or unrouted as a row
+A second trial with the retry, from the same repaired database, repeated the
+first exactly (4,454 and 428 violations, the same two pins) and then went on
+in the same session:
+
+::
+
+  eco: attempt 1 stopped on u_back.lane1.u_score_lane1.square_low_q\[43\]$_DFF_P_/D without an access point, 3 more nets of u_back.lane1.u_score_lane1.square_low_q\[43\]$_DFF_P_ unrouted
+  eco: attempt 1 stopped on u_back.lane0.u_score_lane0.product_high_q\[2\]$_DFF_P_/SI without an access point, 5 more nets of u_back.lane0.u_score_lane0.product_high_q\[2\]$_DFF_P_ unrouted
+
+Its second detailed route had started its pin access when this record was
+written, 55 min into the route; whether it routes clean, and in how long, is
+not known. Neither cell was changed or unrouted as a row
 neighbour. ``square_low_q[43]`` kept the wires of its D net while its clock
 leaf net and scan enable net were unrouted, because other cells on those
 nets changed. ``product_high_q[2]`` kept all its wires, and a cell one row

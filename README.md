@@ -112,9 +112,10 @@ Open:
   stops on a pin without an access point (DRT-1231, which ended r11's ECO
   route), unroutes that cell's nets and routes again. A trial on r12's routed
   database met hold (+4.0 ps) and setup before routing, with 2,154 nets
-  unrouted, but its route stopped on DRT-1231 after 43 min, before the retry
-  existed; the retry has run only against a stubbed router. The repair stays
-  off (`ECO_REPAIR = 0`) until a routed trial passes.
+  unrouted, but its route stopped on DRT-1231 after 43 min. With the retry,
+  a second trial caught the same two pins, unrouted their cells' nets and
+  started a second route in the same session, whose end is not recorded. The
+  repair stays off (`ECO_REPAIR = 0`) until a routed trial passes.
 - The own clock tree check: skew 41.7 ps against 30, and 87.7 ps of slew at
   a split buffer's input (5 pins over 60 ps). Since r12 the clock tree stage
   splits tree nets from 45 ps of estimated slew, repeats slow nets with few
