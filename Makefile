@@ -182,7 +182,7 @@ $(B)/5_2_route.odb: $(B)/5_2_route.stamp
 	$(call openroad_stage,flow/detail_route.tcl,$(B)/5_1_grt.odb,$@,$(B)/5_2_route.log)
 
 # Timing ECO on the routed database
-$(B)/5_3_eco.stamp: $(B)/5_2_route.odb flow/eco.tcl flow/eco_timing.tcl flow/eco_flavour.tcl flow/eco.mk $(ROUTE_COMMON) FORCE
+$(B)/5_3_eco.stamp: $(B)/5_2_route.odb flow/eco.tcl flow/eco_timing.tcl flow/eco_clock.tcl flow/eco_flavour.tcl flow/eco.mk $(ROUTE_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(FLOW_SETTINGS))
 $(B)/5_3_eco.odb: $(B)/5_3_eco.stamp
 	$(call openroad_stage,flow/eco.tcl,$(B)/5_2_route.odb,$@,$(B)/5_3_eco.log)

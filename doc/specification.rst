@@ -591,7 +591,8 @@ The core clock tree is built from the south pin to the registers and the SRAM
 clock pins alike. The SRAM clock pins are held off the tree while it is built,
 and each SRAM then gets a branch of its own, tapped from the register tree
 three levels above the registers and ending in a buffer beside its clock pin.
-The tree buffers are SLVT.
+The tree buffers are SLVT, except for the leaf drivers that the stage and the
+ECO stage slow by flavour, as below.
 
 ============================= ================================
 target                        value
@@ -609,7 +610,8 @@ with fewer than four loads gets a repeater halfway to each far load. The
 stage balances the registers to within 8 ps of the latest, because the check
 compares the earliest early arrival with the latest late one, which at one
 corner differ by about 7 ps through the range of the clock pins'
-capacitance. The constraints set no clock-path transition limit, so slew at the
+capacitance. The ECO stage then trims the skew on the extracted wires of the
+routed database (see Timing ECO). The constraints set no clock-path transition limit, so slew at the
 other corners is judged only by the sign-off command's slew check. The APB
 clock tree is small and local, because the APB registers and the APB side of
 the crossings sit together in the east of the south strip.
@@ -628,7 +630,19 @@ Timing ECO
 ==========
 
 The ECO stage times the routed database on extracted wires, setup at SS and
-hold at FF, and repairs what misses in two steps.
+hold at FF, trims the core clock's skew, and repairs what misses in two steps.
+
+Skew trim. In a session of its own at TT, on the same extracted wires and
+without derates, as the clock tree check measures, the stage takes every leaf
+driver of the core clock whose registers arrive more than 28 ps (the 30 ps
+target less 2 ps) before the latest register, and gives it the next slower
+flavour (SLVT to LVT, LVT to RVT). A leaf driver that is RVT already passes
+the swap to the buffer that feeds it alone, where the tree has one. A swap
+that makes the leaf's registers the latest of the tree, or leaves them over
+50 ps of clock-pin slew, is taken back. Rounds go on until the skew is within
+28 ps or no leaf is left to slow. The latest registers cannot be made earlier
+this way, since the buffers above them are SLVT already. The swaps keep every
+wire, and the flavour swaps for timing below start from the trimmed tree.
 
 1. Flavour swaps, which need no new routing. The SLVT, LVT and RVT cells of
    one function and size have the same outline and pin shapes, and differ

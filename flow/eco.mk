@@ -30,6 +30,18 @@ export ECO_FLAVOUR_SETUP_GUARD = 20
 export ECO_FLAVOUR_REGISTER_GUARD = 40
 export ECO_FLAVOUR_ROUNDS = 6
 
+# Clock skew trim (flow/eco_clock.tcl), ahead of the flavour swaps for timing:
+# the core clock's skew that it aims for at TT (ps), 2 ps inside the
+# specification's 30 ps for the difference between its extraction and the
+# final layout's; the clock-pin slew that a slowed leaf driver may leave at
+# its registers at TT (ps), 10 ps inside the 60 ps limit; and the rounds. On
+# r13's routed database, 139 swaps took the skew from 34.7 ps to 28.0 ps,
+# where a target of 26 ps took 320 swaps to reach 27.9 ps, held by two leaf
+# drivers at RVT that no chain of their own feeds.
+export ECO_CLOCK_SKEW_TARGET = 28
+export ECO_CLOCK_SLEW_GUARD = 50
+export ECO_CLOCK_ROUNDS = 4
+
 # ECO: hold margin kept on the routed database (ps), and the slew and
 # capacitance margin (%). The stage's timing of run r11's routed database came
 # within 0.2 ps of sign-off's at SS and FF, so the hold margin covers only the

@@ -34,10 +34,27 @@ set timing [read [open $timing_file]]
 set setup_slack [dict get $timing setup]
 set hold_slack [dict get $timing hold]
 set slew_share [dict get $timing slew]
-set repair [expr {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN) * 1e-12
-    || $slew_share < $::env(ECO_SLEW_MARGIN) / 100.0 || [llength $open_gates] > 0}]
 puts [format "eco: setup %.2f ps, hold %.2f ps, slew slack %.1f%% of the limit, %d clock gates without a clock" \
     [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] [expr {$slew_share * 100}] [llength $open_gates]]
+
+# Trim the core clock's skew at the typical corner by slowing the flavour of
+# the leaf drivers whose registers arrive earliest, in a session of its own
+# (flow/eco_clock.tcl), and read back the swaps that it keeps
+set clock_swaps {}
+if {$::env(ECO_REPAIR) ne "off"} {
+    set ::env(ECO_CLOCK_OUT) [file rootname $::env(STAGE_OUT)]_clock_swaps.txt
+    exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) $::env(FLOW_DIR)/eco_clock.tcl >@ stdout 2>@ stderr
+    foreach line [split [string trim [read [open $::env(ECO_CLOCK_OUT)]]] \n] {
+        if {$line eq ""} continue
+        if {[llength $line] != 3} {
+            error "eco: unreadable line in $::env(ECO_CLOCK_OUT): $line"
+        }
+        lappend clock_swaps $line
+    }
+}
+set repair [expr {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN) * 1e-12
+    || $slew_share < $::env(ECO_SLEW_MARGIN) / 100.0 || [llength $open_gates] > 0
+    || [llength $clock_swaps] > 0}]
 
 set mode $::env(ECO_REPAIR)
 if {$mode ni {off flavour full}} {
@@ -88,6 +105,23 @@ report_tns -min
 # where hold allows, and hold misses slower cells where setup allows
 source $::env(FLOW_DIR)/eco_flavour.tcl
 read_hold_flavour {slow SS fast FF}
+
+# The clock trim's swaps come first, since they move the clock arrivals that
+# the timing swaps below work from
+foreach swap $clock_swaps {
+    lassign $swap name from to
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+        error "eco: the clock trim's cell $name is not in the design"
+    }
+    replace_cell $cell $to
+}
+if {[llength $clock_swaps]} {
+    sta::delays_invalid
+    puts "eco: [llength $clock_swaps] clock tree cells to a slower flavour for skew"
+    report_worst_slack -max
+    report_worst_slack -min
+}
 set setup_swaps [flavour_repair max $::env(ECO_SETUP_MARGIN) $::env(ECO_FLAVOUR_HOLD_GUARD) $::env(ECO_FLAVOUR_ROUNDS)]
 set hold_swaps [flavour_repair min $::env(ECO_HOLD_MARGIN) $::env(ECO_FLAVOUR_SETUP_GUARD) $::env(ECO_FLAVOUR_ROUNDS)]
 set setup_slack [sta::worst_slack_cmd max]
