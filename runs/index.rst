@@ -60,6 +60,8 @@ r13 662d545 after flavour swaps  +7.6     0        -1.9               0
 r13 662d545 sign-off             +7.6     0        -0.4               0       109,431
 r13 b37f53d r13c, after swaps    +7.6     0        +4.0               0
 r13 53f5b5f r13c, sign-off       +7.6     0        +1.0               0       109,431
+r13 460aafb r13t, after swaps    +7.6     0        +4.0               0
+r13 460aafb r13t, sign-off       +7.6     0        +2.3               0       109,431
 === ======= ==================== ======== ======== ========= ======== ======= ======= ===================
 
 Records: `r01 <r01_lane_count.rst>`__, `r02 <r02_first_placement.rst>`__,
@@ -67,7 +69,8 @@ Records: `r01 <r01_lane_count.rst>`__, `r02 <r02_first_placement.rst>`__,
 `r05 <r05_fanout_and_carry_save.rst>`__, `r06 <r06_channel_blockages.rst>`__,
 `r07 <r07_clean_pass.rst>`__, `r08 <r08_seated_slices.rst>`__,
 `r10 <r10_first_full_pass.rst>`__, `r11 <r11_closure.rst>`__,
-`r12 <r12_global_route_hold.rst>`__, `r13 <r13_flavour_eco.rst>`__.
+`r12 <r12_global_route_hold.rst>`__, `r13 <r13_flavour_eco.rst>`__,
+`r15 <r15_clock_trim.rst>`__ (with r13t).
 
 From r07 on, global routing rows give timing on the routes before repair. The
 r07 repair row is the state when that run was stopped, during hold repair.
@@ -102,3 +105,8 @@ The rows marked r13c are run r13c: r13's build folder up to detailed routing, co
 of b37f53d, with the ECO stage onward run there; the clone was checked out
 at 53f5b5f (records and the pending list only) before sign-off. Its
 sign-off hold figure is the shift mode's at FF (func +2.0 ps).
+
+The rows marked r13t are run r13t: r13's build folder up to detailed
+routing, copied into a clone of 460aafb, with the ECO stage onward run there
+on 5 threads; its ECO stage first trims the clock skew (see the r15 record).
+Its sign-off hold is the same at FF in both modes.

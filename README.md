@@ -29,8 +29,10 @@ copied (same stage hashes), from the ECO stage on; its checkout moved to
 `make signoff` in a clean clone, at b76e28d up to the clock tree and at
 662d545 from global routing on, and ended SIGNOFF OPEN on 0.43 ps of hold at
 one endpoint, which the ECO stage of b37f53d took. The own clock tree check
-still misses skew by 4.7 ps (34.7 ps against 30), so the own checks do not
-all pass. The hand-off stays **release 1.0** (tag `v1.0`, the layout of run
+missed skew by 4.7 ps (34.7 ps against 30) in both. Run r13t took r13's
+routed database through the ECO stage of 460aafb, which first trims the clock
+skew by flavour, and ended **SIGNOFF PASS** with **own checks: PASS** (skew
+28.0 ps); it is not a clean run either (`runs/r15_clock_trim.rst`). The hand-off stays **release 1.0** (tag `v1.0`, the layout of run
 r11, listed in `doc/release_notes.rst`) until one clean `make signoff` run
 passes sign-off and the own checks. The records are
 `runs/r13_flavour_eco.rst`; the figures below come from r13c unless a row
@@ -53,7 +55,7 @@ sign-off and the own checks.
 | detailed routing | no violation, signals on M1 to M7 | 0 violations after 5 iterations, 1 h 24 min, 38.6 GB on 10 threads | r13, 662d545 |
 | ECO on extracted wires | | setup -7.34 to +7.58 ps, hold -2.87 to +4.00 ps by flavour swaps (10 to SLVT, 205 to RVT, 1 to LVT), no net rerouted | r13c, b37f53d |
 | clock tree at TT (sign-off) | clock slew 60 ps | 43.7 ps, skew 37.8 ps, latency 357 ps at SS: pass | r13, 662d545 |
-| clock tree at TT (own check) | skew under 30 ps, insertion under 300 ps, tree-pin slew under 60 ps | skew 34.7 ps (not met), insertion 291.1 ps, slew 53.0 ps | r13, 662d545 |
+| clock tree at TT (own check) | skew under 30 ps, insertion under 300 ps, tree-pin slew under 60 ps | skew 28.0 ps after the ECO stage's trim (r13: 34.7 ps, not met), insertion 291.1 ps, slew 53.0 ps | r13t, 460aafb |
 | slew and ports (sign-off electrical) | Liberty limits; a buffer at every port | met; every port buffered | r13, 662d545 |
 | DRC, LVS, antenna | no class beyond a stock block's | DRC 0 judged violations, LVS pass, antenna not applicable (no rules in the kit) | r13, 662d545 |
 | IR drop | at most 3% per rail at SS | 1.00% (6.30 mV) | r13, 662d545 |
@@ -125,9 +127,10 @@ Open:
   662d545, same stage hashes as b37f53d) and on the ECO stage onward of
   b37f53d; no single clean run has yet gone through all of it (about 4 h 20
   min on 10 threads).
-- The own clock tree check: skew 34.7 ps against 30 (r12: 41.7 ps). The
-  stage left the registers 17.3 ps apart on its estimate against the 8 ps
-  window it balances to, and extraction widens the spread.
+- The own clock tree check in a clean run: skew 34.7 ps against 30 in r13
+  (the stage left the registers 17.3 ps apart on its estimate against its
+  8 ps window, and extraction widens the spread). The ECO stage's skew trim
+  of 460aafb took it to 28.0 ps in r13t, on r13's routed database.
 - The reason that the global routing
   stage gives for an HB4xp67 in place of a BUFx2 at the SRAM inputs rests
   on a trial that did not estimate parasitics again after its incremental
@@ -162,9 +165,9 @@ It runs the model's unit tests, then `signoff run signoff/kirksville_reg.toml
 --only lock,design,bench,coverage,mutants`, then the mutant proofs
 (`formal/run.py`), then the flow through global placement with its constraint
 checks, `signoff run --early` on the placed database and the floorplan check.
-On a clean clone of a66a9c6 with an empty HOME it passed in 19 min 44 s,
-with a clock tree run sharing the machine (53f5b5f: 19 min 20 s); later
-commits change only records and documents.
+On a clean clone of 460aafb with an empty HOME it passed in 23 min 9 s,
+with a flat run and a sign-off run sharing the machine (a66a9c6: 19 min
+44 s); later commits change only records and documents.
 
 Other targets:
 
