@@ -2,6 +2,57 @@
 Release notes
 =============
 
+Release 1.1
+===========
+
+Release 1.1 is the first signed-off hand-off of ``kirksville_reg``. Its layout
+and views come from run r15, ``make signoff`` in a clean clone of commit
+460aafb with an empty build folder and HOME, in one uninterrupted run of
+4 h 13 min on 10 threads. Sign-off ended **SIGNOFF PASS** (27 checks passed;
+lock, frozen, antenna, rebuilt, levels, faults and record not applicable),
+and every own check passed. The views are built by ``make signoff`` under
+``build/flow/handoff/`` as listed for release 1.0; the integration notes give
+run r15's figures. The record is ``runs/r15_clock_trim.rst``.
+
+Measured in run r15
+-------------------
+
+================================ ==========================================
+figure                           value
+================================ ==========================================
+die                              253.80 x 170.64 um (43,308 um2)
+cells                            93,148 after synthesis, 109,431 placed
+setup, worst                     +7.6 ps (func, SS)
+hold, worst                      +2.3 ps (func and shift, FF)
+reference frame                  33,686 cycles (RTL and final netlist)
+clock latency at SS              358 ps (sign-off), skew 27.5 ps
+clock skew at TT (own check)     28.0 ps against 30 ps
+power at SS, workload            67.7 mW (SRAMs 38.3 mW, an estimate)
+IR drop                          1.00%
+DRC, LVS                         0 violations, pass
+================================ ==========================================
+
+Changes since release 1.0
+-------------------------
+
+- Hold from the routed database is closed by the ECO stage's flavour swaps,
+  which keep every wire, and by a hold margin of the SRAM inputs' own at
+  global routing (release 1.0: -8.2 ps at FF).
+- The ECO stage trims the core clock's skew at TT by slowing early leaf
+  drivers' flavour (release 1.0: 41.4 ps in the own check).
+- No slew miss (release 1.0: three pins at SS).
+
+Open items
+----------
+
+- The Liberty models and the power figures that involve an SRAM rest on its
+  typical-only view and are estimates. The models carry no OCV derate and no
+  clock uncertainty.
+- Antenna rules are absent from the kit, so no antenna check judges the
+  layout.
+- Hold at FF is met by 2.3 ps; the ECO stage's 4 ps hold margin was 1.7 ps
+  optimistic against sign-off here.
+
 Release 1.0
 ===========
 
@@ -20,19 +71,19 @@ What the release holds
 them with the other own checks. The integration notes give each view's
 corner and mode and how to hook the block up.
 
-======================== ================================================
-view                     contents
-======================== ================================================
-``kirksville_reg.gds``   full layout with the kit's cells and SRAM abstracts
-``kirksville_reg.lef``   abstract: pins, obstructions on M1 to M9, the
-                         keep-out open on M1 to M4, M9 supply pins
-``kirksville_reg_SS.lib`` timing models at SS, TT and FF, one session each
+============================= ================================================
+view                          contents
+============================= ================================================
+``kirksville_reg.gds``        full layout with the kit's cells and SRAM abstracts
+``kirksville_reg.lef``        abstract: pins, obstructions on M1 to M9, the
+                              keep-out open on M1 to M4, M9 supply pins
+``kirksville_reg_SS.lib``     timing models at SS, TT and FF, one session each
 ``_TT.lib``, ``_FF.lib``
-``kirksville_reg.v``     gate-level netlist; ``_lvs.v`` with supply pins
-``kirksville_reg_*.spef`` parasitics for SS, TT and FF
-``kirksville_reg_func.sdc`` constraints of both modes
+``kirksville_reg.v``          gate-level netlist; ``_lvs.v`` with supply pins
+``kirksville_reg_*.spef``     parasitics for SS, TT and FF
+``kirksville_reg_func.sdc``   constraints of both modes
 ``_shift.sdc``
-======================== ================================================
+============================= ================================================
 
 The slice placement script is ``flow/place_slices.py``, and the run record
 is ``runs/r11_closure.rst``.
@@ -104,3 +155,6 @@ release replaces them.
   own clock tree check misses skew (34.7 ps against 30), and r13c is not one
   uninterrupted clean run, so neither is a release (see
   ``runs/r13_flavour_eco.rst``).
+- The ECO stage's clock skew trim (460aafb) took r13's routed database to
+  28.0 ps of skew in run r13t, and run r15, a clean run of 460aafb, became
+  release 1.1 (above).

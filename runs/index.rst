@@ -62,6 +62,14 @@ r13 b37f53d r13c, after swaps    +7.6     0        +4.0               0
 r13 53f5b5f r13c, sign-off       +7.6     0        +1.0               0       109,431
 r13 460aafb r13t, after swaps    +7.6     0        +4.0               0
 r13 460aafb r13t, sign-off       +7.6     0        +2.3               0       109,431
+r15 460aafb detailed placement   +3.8     0        -16.0     not run  not run 96,643
+r15 460aafb clock tree           +8.8     0        +1.0      not run  not run
+r15 460aafb global routing       -32.6    -859     -2.0      0        not run
+r15 460aafb routing repair       -16.9    -95.0    +5.9      0        not run
+r15 460aafb detailed routing                                          0
+r15 460aafb routed, SPEF read    -7.3     -17.9    -2.9               0
+r15 460aafb after ECO swaps      +7.6     0        +4.0               0
+r15 460aafb sign-off             +7.6     0        +2.3               0       109,431
 === ======= ==================== ======== ======== ========= ======== ======= ======= ===================
 
 Records: `r01 <r01_lane_count.rst>`__, `r02 <r02_first_placement.rst>`__,
@@ -110,3 +118,7 @@ The rows marked r13t are run r13t: r13's build folder up to detailed
 routing, copied into a clone of 460aafb, with the ECO stage onward run there
 on 5 threads; its ECO stage first trims the clock skew (see the r15 record).
 Its sign-off hold is the same at FF in both modes.
+
+Run r15 ran every stage in one part in a clean clone of 460aafb, and ended
+SIGNOFF PASS with every own check passing. Its "after ECO swaps" row follows
+the clock skew trim and the flavour swaps for timing.

@@ -7,10 +7,10 @@ kirksville_reg,core_area_um2,41493.5
 kirksville_reg,die_area_um2,43308.4
 kirksville_reg,excepted_endpoints,328
 kirksville_reg,exceptions,20
-kirksville_reg,hold_slack_ns,0.000998
+kirksville_reg,hold_slack_ns,0.002279
 kirksville_reg,max_delays_ns,5.888
 kirksville_reg,period_ns,0.888
-kirksville_reg,power_mw,67.7769
+kirksville_reg,power_mw,67.682
 kirksville_reg,setup_slack_ns,0.007583
 kirksville_reg,synth_cells,93148
 kirksville_reg,timed_endpoints,58804
