@@ -99,7 +99,15 @@ after this run, and ``runs/signoff.csv`` is r15's (``--record``).
 
 The layout picture (``make picture``) and the congestion map of r15 are
 byte-identical to r13's files, ``r13_final.png`` and ``r13_congestion.png``,
-so they are not committed again.
+so they are not committed again. The picture shows the final layout of r15
+without fill, tap and decap cells, each unit in its own colour:
+
+.. image:: r13_final.png
+
+The tree builder dropped no clock gate in r15: the clock tree stage's log
+has no reconnection line, so its reconnection of a dropped gate did not act,
+and the own clock tree check reached all 14,025 core clock sinks from the
+clock pin through 21 clock gates.
 
 The worst setup path of r10 on global routes (``u_back.u_ctrl.k_q[1]`` to
 ``u_back.u_best.best_rot_q``) is not the worst in r15. The worst setup at SS
