@@ -156,9 +156,9 @@ It runs the model's unit tests, then `signoff run signoff/kirksville_reg.toml
 --only lock,design,bench,coverage,mutants`, then the mutant proofs
 (`formal/run.py`), then the flow through global placement with its constraint
 checks, `signoff run --early` on the placed database and the floorplan check.
-On a clean clone of 460aafb with an empty HOME it passed in 23 min 9 s,
-with a flat run and a sign-off run sharing the machine (a66a9c6: 19 min
-44 s); later commits change only records and documents.
+On a clean clone of e576a07 (the run r15 record) with an empty HOME it
+passed in 18 min 40 s (460aafb: 23 min 9 s, with a flat run and a sign-off
+run sharing the machine); later commits change only records and documents.
 
 Other targets:
 
