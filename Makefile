@@ -18,6 +18,8 @@ export CLOCK_PERIOD_PS := 888
 export FLOW_VT := LVT SLVT
 export FLOW_MACROS := fakeram_256x128 fakeram_256x64
 export FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
+# Delay cells that only hold repair may place
+export FLOW_HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 include flow/synth.mk flow/floorplan.mk flow/place.mk flow/cts.mk flow/route.mk flow/eco.mk
 
@@ -164,14 +166,26 @@ $(B)/3_place.slices.log: $(B)/3_place.odb flow/place_slices.py
 CTS_COMMON := $(PLACE_COMMON) flow/cts.mk
 ROUTE_COMMON := $(CTS_COMMON) flow/route.mk
 
-$(B)/4_cts.stamp: $(B)/3_place.odb flow/cts.tcl $(CTS_COMMON) FORCE
+$(B)/4_1_tree.stamp: $(B)/3_place.odb flow/cts_tree.tcl flow/clock_tree.tcl $(CTS_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(FLOW_SETTINGS))
+$(B)/4_1_tree.odb: $(B)/4_1_tree.stamp
+	$(call openroad_stage,flow/cts_tree.tcl,$(B)/3_place.odb,$@,$(B)/4_1_tree.log)
+	@grep "^cts: round\|^cts: registers\|buffers$$" $(B)/4_1_tree.log
+
+$(B)/4_2_scan.stamp: $(B)/4_1_tree.odb flow/scan_order.py $(CTS_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_SETTINGS))
+$(B)/4_2_scan.odb: $(B)/4_2_scan.stamp
+	$(call odb_stage,flow/scan_order.py,$(B)/4_1_tree.odb,$@,$(B)/4_2_scan.log)
+	@grep "^scan_order: chain lengths\|^scan_order: before\|^scan_order: after" $(B)/4_2_scan.log
+
+$(B)/4_cts.stamp: $(B)/4_2_scan.odb flow/cts_repair.tcl flow/clock_tree.tcl $(CTS_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_SETTINGS) $(FLOW_HOLD_CELLS))
 $(B)/4_cts.odb: $(B)/4_cts.stamp
-	$(call openroad_stage,flow/cts.tcl,$(B)/3_place.odb,$@,$(B)/4_cts.log)
+	$(call openroad_stage,flow/cts_repair.tcl,$(B)/4_2_scan.odb,$@,$(B)/4_cts.log)
 	@grep "^cts:\|^worst slack\|^tns" $(B)/4_cts.log
 
 $(B)/5_1_grt.stamp: $(B)/4_cts.odb flow/global_route.tcl $(ROUTE_COMMON) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(FLOW_SETTINGS))
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_SETTINGS) $(FLOW_HOLD_CELLS))
 $(B)/5_1_grt.odb: $(B)/5_1_grt.stamp
 	$(call openroad_stage,flow/global_route.tcl,$(B)/4_cts.odb,$@,$(B)/5_1_grt.log)
 	@grep "^global_route:\|^worst slack\|^tns" $(B)/5_1_grt.log

@@ -447,7 +447,16 @@ Scan and clock gating
 =====================
 
 The design has full scan with eight chains. Chains 0 to 6 are on ``core_clk``
-and chain 7 on ``apb_clk``, stitched by location. Each synchronizer is stitched
+and chain 7 on ``apb_clk``. They are stitched by location after global
+placement, and stitched again in the same ports, lengths and segments once the
+clock tree is built, so that consecutive flops share a leaf of the tree
+wherever they can. A shift path between two flops of one leaf meets hold with
+no delay cell, and a crossing from one leaf to another is chosen where the
+capture clock arrives at most 8 ps after the launch clock. Stitched before the
+tree only, the chains in run r15 crossed leaves at 8,575 of their 14,201
+links, and 4,820 of the run's 8,528 hold cells sat on shift paths. On r15's
+tree the second stitch left 824 crossings, and the hold repair after it found
+1,729 endpoints under its margin instead of 4,584. Each synchronizer is stitched
 as a fixed segment, first stage then second, and no chain ends on a first
 stage. Each ``scan_out`` bit is ANDed with ``test_mode``, so it is constant in
 ``func`` mode. ASAP7 scan flops have no asynchronous reset, which is why every
@@ -592,7 +601,8 @@ clock pins alike. The SRAM clock pins are held off the tree while it is built,
 and each SRAM then gets a branch of its own, tapped from the register tree
 three levels above the registers and ending in a buffer beside its clock pin.
 The tree buffers are SLVT, except for the leaf drivers that the stage and the
-ECO stage slow by flavour, as below.
+ECO stage slow by flavour, and the delay cells in front of early leaves, as
+below.
 
 ============================= ================================
 target                        value
@@ -610,7 +620,17 @@ with fewer than four loads gets a repeater halfway to each far load. The
 stage balances the registers to within 8 ps of the latest, because the check
 compares the earliest early arrival with the latest late one, which at one
 corner differ by about 7 ps through the range of the clock pins'
-capacitance. The ECO stage then trims the skew on the extracted wires of the
+capacitance. Each early leaf gets the slowest delay cell that does not carry
+its registers past the latest: the kit's hold cells HB4xp67 to HB1xp67 in
+LVT (about 45, 35, 26 and 15 ps on the stage's balancing arrival) or a BUFx2
+in SLVT (about 9 ps), and the stage measures each cell's delay again after
+every round. The latest registers sit about 290 ps into the tree, and most
+leaves arrive 30 to 60 ps earlier, so the delay cells are the tree's largest
+group of cells. In run r15 the stage used 1,949 SLVT BUFx4 buffers of about
+15 ps each, which drew 3.5 mW of the 29.4 mW that the block draws outside its
+SRAMs. In a trial of the stage on r15's placed database the cells above took
+1,174 cells to balance the same tree, to within 13.8 ps instead of 17.7 ps.
+The ECO stage then trims the skew on the extracted wires of the
 routed database (see Timing ECO). The constraints set no clock-path transition limit, so slew at the
 other corners is judged only by the sign-off command's slew check. The APB
 clock tree is small and local, because the APB registers and the APB side of
@@ -652,7 +672,7 @@ check then measured on the final layout.
    only not to overlap. For each endpoint that misses setup by less than a
    2 ps margin, the cell with the largest stage delay on its worst data path
    takes the next faster flavour, if the hold slack through it stays above
-   10 ps. For each endpoint under the 4 ps hold margin, the cell with the
+   10 ps. For each endpoint under the 5 ps hold margin, the cell with the
    largest stage delay on its worst data path takes the next slower flavour,
    if the setup slack through it stays above 20 ps. The launching clock's
    tree is never swapped. Rounds go on until no endpoint is under its margin
@@ -662,6 +682,13 @@ check then measured on the final layout.
    detailed route of the changed nets, of their cells' row neighbours' nets
    (up to 8 pins, no clock net), and of the nets of every cell whose pin the
    router finds without an access point.
+
+Hold repair in the clock tree and global routing stages places the kit's
+delay cells HB1xp67 to HB4xp67 in LVT, which every other repair leaves out.
+An HB4xp67 gives about 35 ps at FF in the area of a BUFx3, where the BUFx2
+that repair chose before gives about 12 ps, so one cell does the work of
+about three. On r15's tree without the second stitch, repair put in 3,816
+HB4xp67 cells where it had put in 6,515 BUFx2 cells.
 
 RVT cells are placed only by the hold swaps: every earlier stage keeps them
 out. The final database, the stream-out, the hand-off views and the own

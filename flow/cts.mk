@@ -37,17 +37,23 @@ export CTS_SRAM_LEVEL = 3
 export CTS_SRAM_TAP_BUFFER = BUFx12_ASAP7_75t_SL
 export CTS_SRAM_BUFFER = BUFx12_ASAP7_75t_SL
 
-# Delay of early leaves: the window below the latest register (ps), the buffer
-# in front of a leaf, the one in front of some registers of a leaf, first
-# guesses of their delays and of the delay that the slower flavour of a leaf
-# buffer adds (ps), and the rounds
+# Delay of early leaves: the window below the latest register (ps), the delay
+# cells in front of a leaf with first guesses of their delays (ps), the buffer
+# in front of some registers of a leaf with a first guess of its delay, the
+# first guess of the delay that the slower flavour of a leaf buffer adds (ps),
+# and the rounds
 #
 # The window is far inside the 30 ps skew target. At one corner the early and
 # late arrivals differ by about 7 ps, because the early one takes the low end of
 # each pin's capacitance range. Extracted wires widened the spread by 15 ps in
 # run r11, about half of it on nets that the split now catches.
+#
+# The delay cells are the kit's hold cells in LVT, which give two to three
+# times the delay of an SLVT buffer in less area and at a fraction of its
+# internal power. In run r15 the rounds put in 1,949 BUFx4 SLVT buffers of
+# about 15 ps each, which drew 3.5 mW of the 29.4 mW outside the SRAMs.
 export CTS_SKEW_WINDOW = 8
-export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
+export CTS_DELAY_CELLS = HB4xp67_ASAP7_75t_L 45 HB3xp67_ASAP7_75t_L 35 HB2xp67_ASAP7_75t_L 26 HB1xp67_ASAP7_75t_L 15 BUFx2_ASAP7_75t_SL 9
 export CTS_DELAY_LEAF_BUFFER = BUFx8_ASAP7_75t_SL
 export CTS_DELAY_STEP = 15
 export CTS_SLOW_STEP = 5

@@ -47,8 +47,10 @@ export ECO_CLOCK_ROUNDS = 4
 # within 0.2 ps of sign-off's at SS and FF, so the hold margin covers only the
 # typical corner, which the stage does not time. A pin at 332 ps against the
 # 320 ps limit in run r10 lay on a net that global-route estimates put within
-# the limit.
-export ECO_HOLD_MARGIN = 4
+# the limit. In run r15 the stage met hold +4.0 ps at a margin of 4 ps where
+# sign-off's fast corner found +2.3 ps, so the margin is 5 ps, to keep 2 ps of
+# hold at sign-off.
+export ECO_HOLD_MARGIN = 5
 export ECO_SLEW_MARGIN = 10
 
 # Reach along the row on each side of a changed cell within which the

@@ -26,7 +26,7 @@ report_tns -max
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(PL_CAP_MARGIN) \
     -max_utilization $::env(PL_MAX_UTILIZATION)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -max_utilization $::env(PL_MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_utilization $::env(PL_MAX_UTILIZATION)
+repair_hold_delay $::env(GRT_HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
@@ -93,7 +93,7 @@ for {set round 1} {$round <= $::env(GRT_HOLD_ROUNDS)} {incr round} {
         break
     }
     report_checks -path_delay min -group_path_count 20 -format end
-    repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_utilization $::env(PL_MAX_UTILIZATION)
+    repair_hold_delay $::env(GRT_HOLD_MARGIN)
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental

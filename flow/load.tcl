@@ -55,3 +55,13 @@ proc set_parasitics {} {
 proc set_flow_dont_use {} {
     set_dont_use $::env(FLOW_DONT_USE)
 }
+
+# Repair hold with the kit's delay cells, which give about twice the delay of a
+# BUFx2 per area. The flow keeps them out of every other repair, where a weak
+# cell on a long wire costs slew.
+proc repair_hold_delay {margin} {
+    set cells [get_lib_cells $::env(FLOW_HOLD_CELLS)]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin -max_utilization $::env(PL_MAX_UTILIZATION)
+    set_dont_use $cells
+}

@@ -33,3 +33,10 @@ export SCAN_CHAINS = 8
 export SCAN_APB_CHAINS = 1
 export SCAN_BAND = 10.8
 export SCAN_OUT_GATE = AND2x2_ASAP7_75t_L
+
+# Scan order after the clock tree: the clock skew (ps) that a crossing from one
+# leaf to another takes without hold repair, and the wire (um) spent to save
+# each ps of skew above it. In run r15's tree, crossings that ran up to 8 ps
+# late kept 99.5% of their scan inputs above the repair margin.
+export SCAN_HOLD_BUDGET = 8
+export SCAN_SKEW_WEIGHT = 10

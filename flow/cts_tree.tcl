@@ -1,4 +1,4 @@
-# Clock tree
+# Clock tree build
 
 source $::env(FLOW_DIR)/load.tcl
 load_design $::env(STAGE_IN)
@@ -69,105 +69,7 @@ foreach gate $gates {
         [expr {$nearest_distance / double($dbu)}]]
 }
 
-proc timing_pin {iterm} {
-    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc is_tree_cell {master} {
-    return [expr {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]}]
-}
-
-proc is_register {master} {
-    return [expr {[$master isSequential] && ![string match ICG* [$master getName]]}]
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-# Clock arrival used for balancing. The stage has only the slow and fast
-# corners while the tree is judged at the typical one, so the slow corner's late
-# arrival and the fast corner's early arrival are weighted to track it.
-proc balance_arrival {pin} {
-    set weight $::env(CTS_BALANCE_WEIGHT)
-    return [expr {$weight * [get_property $pin arrival_max_rise] + (1.0 - $weight) * [get_property $pin arrival_min_rise]}]
-}
-
-# Spread of the balancing arrival over the core registers
-proc report_spread {label} {
-    set earliest 1e30
-    set latest -1e30
-    foreach pin [all_registers -clock core_clk -clock_pins] {
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {[string match ICG* $master] || [string match fakeram* $master]} continue
-        set arrival [balance_arrival $pin]
-        set earliest [expr {min($earliest, $arrival)}]
-        set latest [expr {max($latest, $arrival)}]
-    }
-    puts [format "cts: registers from %.1f to %.1f ps %s, %.1f ps apart" $earliest $latest $label [expr {$latest - $earliest}]]
-}
-
-# Latest register arrival below a tree net
-proc latest_below {net} {
-    set latest -1e30
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[is_tree_cell $master]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    set latest [expr {max($latest, [latest_below [$output getNet]])}]
-                }
-            }
-        } elseif {[is_register $master]} {
-            set latest [expr {max($latest, [balance_arrival [timing_pin $iterm]])}]
-        }
-    }
-    return $latest
-}
-
-# Collect the nets of a tree and its leaf buffers, which clock registers
-# directly. Each net and leaf carries the nearest clock gate above it, or an
-# empty name on the ungated tree.
-proc walk_tree {root} {
-    set nets {}
-    set leaves {}
-    set todo [list [list $root NULL ""]]
-    while {[llength $todo]} {
-        lassign [lindex $todo 0] net driver gate
-        set todo [lrange $todo 1 end]
-        lappend nets [list $net $gate]
-        set registers 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[is_register $master]} {
-                incr registers
-            } elseif {[is_tree_cell $master]} {
-                set below $gate
-                if {[string match ICG* [$master getName]]} {
-                    set below [$inst getName]
-                }
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend todo [list [$output getNet] $iterm $below]
-                    }
-                }
-            }
-        }
-        if {$registers > 0 && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            lappend leaves [list $net $driver $gate]
-        }
-    }
-    return [list $nets $leaves]
-}
+source $::env(FLOW_DIR)/clock_tree.tcl
 
 set core_root [$block findNet core_clk]
 estimate_parasitics -placement
@@ -369,17 +271,20 @@ foreach iterm $srams {
 detailed_placement
 estimate_parasitics -placement
 
-# Delay early leaf buffers. Each round puts a buffer in front of every leaf
-# whose earliest register is more than the window ahead of the tree's latest
-# register. A leaf that a whole buffer would push past the tree's latest gets
-# the slower flavour of its own buffer instead, and once that is used, or on a
-# leaf net that also feeds buffers, a buffer on its early registers only. The
-# delay of each kind is measured after each round.
+# Delay early leaf buffers. Each round puts a delay cell in front of every
+# leaf whose earliest register is more than the window ahead of the tree's
+# latest register, the slowest cell that does not push the leaf's latest
+# register past the tree's latest. A leaf that no cell fits gets the slower
+# flavour of its own buffer instead, and once that is used, or on a leaf net
+# that also feeds buffers, a buffer on its early registers only. The delay of
+# each kind is measured after each round.
 set window $::env(CTS_SKEW_WINDOW)
-set step $::env(CTS_DELAY_STEP)
 set register_step $::env(CTS_DELAY_STEP)
 set slow_step $::env(CTS_SLOW_STEP)
-set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+set ladder {}
+foreach {name guess} $::env(CTS_DELAY_CELLS) {
+    lappend ladder [list [[ord::get_db] findMaster $name] $guess]
+}
 set leaf_delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_LEAF_BUFFER)]
 set tree_latest [latest_below $core_root]
 puts [format "cts: latest register at %.1f ps before the delay rounds" $tree_latest]
@@ -425,14 +330,22 @@ for {set round 1} {$round <= $::env(CTS_DELAY_ROUNDS)} {incr round} {
             set latest [latest_below $net]
         }
         if {[dict exists $delayed [$net getName]]} {
-            lappend gains [expr {$earliest - [dict get $delayed [$net getName]]}]
+            lassign [dict get $delayed [$net getName]] kind before
+            dict lappend gains $kind [expr {$earliest - $before}]
         }
         if {$earliest < $tree_latest - $window} {
             lappend plan [list $net $driver $earliest $latest $registers $mixed]
         }
     }
-    if {[llength $gains]} {
-        set step [expr {max(5.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+    set steps {}
+    for {set kind 0} {$kind < [llength $ladder]} {incr kind} {
+        lassign [lindex $ladder $kind] master guess
+        if {[dict exists $gains $kind]} {
+            set measured [dict get $gains $kind]
+            set guess [expr {max(3.0, [tcl::mathop::+ {*}$measured] / [llength $measured])}]
+            lset ladder $kind 1 $guess
+        }
+        lappend steps [format "%s %.1f" [regsub {_ASAP7_75t_} [$master getName] "_"] $guess]
     }
     if {[llength $register_gains]} {
         set register_step [expr {max(5.0, [tcl::mathfunc::max {*}$register_gains])}]
@@ -441,7 +354,7 @@ for {set round 1} {$round <= $::env(CTS_DELAY_ROUNDS)} {incr round} {
         set slow_step [expr {max(1.0, [tcl::mathfunc::max {*}$slow_gains])}]
     }
 
-    # Insert the delay buffers next to the leaf buffers
+    # Insert the delay cells next to the leaf buffers
     set delayed {}
     set moved_before {}
     set slowed_before {}
@@ -452,11 +365,23 @@ for {set round 1} {$round <= $::env(CTS_DELAY_ROUNDS)} {incr round} {
         lassign $item net driver earliest latest registers mixed
         set leaf_master [[$driver getInst] getMaster]
         set slow_master [[ord::get_db] findMaster [regsub {_SL$} [$leaf_master getName] _L]]
-        if {!$mixed && $latest + $step <= $tree_latest + 2.0} {
-            set master $delay_master
+        set master NULL
+        set chosen -1
+        set chosen_delay 0
+        if {!$mixed} {
+            for {set kind 0} {$kind < [llength $ladder]} {incr kind} {
+                lassign [lindex $ladder $kind] candidate delay
+                if {$latest + $delay <= $tree_latest && $delay > $chosen_delay} {
+                    set master $candidate
+                    set chosen $kind
+                    set chosen_delay $delay
+                }
+            }
+        }
+        if {$master ne "NULL"} {
             set input [$driver getNet]
             set moved [list $driver]
-            dict set delayed [$net getName] $earliest
+            dict set delayed [$net getName] [list $chosen $earliest]
         } elseif {!$mixed && $slow_master ne "NULL" && $slow_master ne $leaf_master && $latest + $slow_step <= $tree_latest + 2.0} {
             [$driver getInst] swapMaster $slow_master
             lappend slowed_before [timing_pin [lindex $registers 0 0]] [lindex $registers 0 1]
@@ -492,8 +417,8 @@ for {set round 1} {$round <= $::env(CTS_DELAY_ROUNDS)} {incr round} {
         incr inserted
         incr delay_count
     }
-    puts [format "cts: round %d, %d early leaves, %d delayed by about %.1f ps, %d on some registers by %.1f ps, %d slowed by %.1f ps" \
-        $round [llength $plan] [expr {$inserted - $partial}] $step $partial $register_step $slowed $slow_step]
+    puts [format "cts: round %d, %d early leaves, %d delayed (%s ps), %d on some registers by %.1f ps, %d slowed by %.1f ps" \
+        $round [llength $plan] [expr {$inserted - $partial}] [join $steps ", "] $partial $register_step $slowed $slow_step]
     if {$inserted + $slowed == 0} break
     detailed_placement
     estimate_parasitics -placement
@@ -504,49 +429,4 @@ report_spread "after the delay rounds"
 
 # Legalize the tree buffers
 detailed_placement
-
-# Read the constraints again with the tree built, so that the port budgets count
-# from the registers' mean clock arrival
-set ::clock_tree_built 1
-read_sdc $::env(PL_SDC)
-estimate_parasitics -placement
-puts "cts: before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-
-# Repair setup at the slow corner, then hold at both
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -max_utilization $::env(PL_MAX_UTILIZATION)
-
-# Repair hold with scan_en and test_mode free, so that the scan paths of shift
-# mode are repaired together with the functional ones
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_utilization $::env(PL_MAX_UTILIZATION)
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
-
-# Repair setup once more, because legalizing the hold buffers can push a
-# repaired path back under its margin
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -max_utilization $::env(PL_MAX_UTILIZATION)
-detailed_placement
-
-# Mirror cells where that shortens their nets, in a fixed order
-source $::env(FLOW_DIR)/mirror.tcl
-puts "cts: [mirror_cells] cells mirrored"
-check_placement -verbose
-
-# Report the tree and the repaired timing
-set reports $::env(STAGE_REPORTS)
-estimate_parasitics -placement
-report_spread "after repair"
-puts "cts: after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_clock_skew
-report_clock_latency -clock core_clk > $reports/4_cts_latency.rpt
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/4_cts_paths.rpt
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/4_cts_hold.rpt
-report_design_area
 write_db $::env(STAGE_OUT)
