@@ -70,6 +70,13 @@ r15 460aafb detailed routing                                          0
 r15 460aafb routed, SPEF read    -7.3     -17.9    -2.9               0
 r15 460aafb after ECO swaps      +7.6     0        +4.0               0
 r15 460aafb sign-off             +7.6     0        +2.3               0       109,431
+r16 ce229c6 detailed placement   +3.8     0        -16.0     not run  not run 96,643
+r16 ce229c6 clock tree           +10.6    0        +3.8      not run  not run
+r16 ce229c6 global routing       -28.3    -1,161   -6.5      0        not run
+r16 ce229c6 routing repair       -11.8    -50.2    +6.5      0        not run 102,420
+r16 ce229c6 detailed routing                                          0
+r16 ce229c6 routed, SPEF read    -8.7              -3.4               0
+r16 ce229c6 after ECO swaps      +2.1     0        +5.0               0
 === ======= ==================== ======== ======== ========= ======== ======= ======= ===================
 
 Records: `r01 <r01_lane_count.rst>`__, `r02 <r02_first_placement.rst>`__,
@@ -78,7 +85,8 @@ Records: `r01 <r01_lane_count.rst>`__, `r02 <r02_first_placement.rst>`__,
 `r07 <r07_clean_pass.rst>`__, `r08 <r08_seated_slices.rst>`__,
 `r10 <r10_first_full_pass.rst>`__, `r11 <r11_closure.rst>`__,
 `r12 <r12_global_route_hold.rst>`__, `r13 <r13_flavour_eco.rst>`__,
-`r15 <r15_clock_trim.rst>`__ (with r13t).
+`r15 <r15_clock_trim.rst>`__ (with r13t),
+`r15 counts <r15_counts.rst>`__, `r16 <r16_hold_and_tree.rst>`__.
 
 From r07 on, global routing rows give timing on the routes before repair. The
 r07 repair row is the state when that run was stopped, during hold repair.
@@ -122,3 +130,8 @@ Its sign-off hold is the same at FF in both modes.
 Run r15 ran every stage in one part in a clean clone of 460aafb, and ended
 SIGNOFF PASS with every own check passing. Its "after ECO swaps" row follows
 the clock skew trim and the flavour swaps for timing.
+
+Run r16 ran every stage in one part in a clean clone of ce229c6, with the
+clock tree stage's delay cells, the scan chains stitched again by clock leaf
+and hold repair with the kit's delay cells. Its sign-off row is in its
+record.

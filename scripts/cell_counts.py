@@ -196,7 +196,8 @@ print("Cells of the ECO stage that changed flavour, from ``5_3_eco.log`` and aga
 print("\n".join(table(["swap for", "swaps", "cells", "to SLVT", "to LVT", "to RVT", "hold cells"], rows)) + "\n")
 
 # Clock tree cells by role, cell and flavour. The tree is built of SLVT buffers
-# only, so a buffer of another flavour (dummy loads aside) was slowed for skew.
+# and LVT delay cells (HB*), so a cell of a slower flavour than that (dummy
+# loads aside) was slowed for skew.
 tally = collections.Counter()
 slowed = collections.defaultdict(set)
 for stage in TREES:
@@ -205,7 +206,8 @@ for stage in TREES:
         cell = master.rsplit("_ASAP7", 1)[0]
         if role:
             tally[role, cell, stage, flavour(master)] += 1
-        if role not in (None, "clock gates", "builder dummy loads") and flavour(master) != "SL":
+        placed = "L" if master.startswith("HB") else "SL"
+        if role not in (None, "clock gates", "builder dummy loads") and flavour(master) != placed:
             tally["leaf drivers slowed", cell, stage, flavour(master)] += 1
             slowed[stage].add(name)
 rows = []

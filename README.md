@@ -26,15 +26,26 @@ clean clone of commit 460aafb (empty build folder and HOME, 10 threads,
 4 h 13 min), ended **SIGNOFF PASS**: the `signoff` command passes every check
 that applies, setup and hold in both modes at every corner included. Its own
 checks all pass (**own checks: PASS**), the clock tree skew included (28.0 ps
-against 30). This is **release 1.1** (tag `v1.1`, `doc/release_notes.rst`).
-The record is `runs/r15_clock_trim.rst`, and the figures below come from r15
-unless a row names another run. Later commits change only records and
-documents.
+against 30). This is **release 1.1** (tag `v1.1`, `doc/release_notes.rst`),
+the current hand-off. The record is `runs/r15_clock_trim.rst`.
+
+Commit ce229c6 changes the clock tree stage to recover cells and power: the
+tree is balanced with the kit's LVT delay cells, the scan chains are
+stitched again by clock leaf after the tree, and hold repair places the
+kit's delay cells. Its first clean run, r16 (`runs/r16_hold_and_tree.rst`),
+took the placed cells from 109,431 to 102,420, the hold cells from 8,528
+placed and 171 slowed to 2,186 and 94, and the power from 67.7 to 64.9
+mW, with setup and hold met at every corner. It is **not signed off**:
+sign-off ended **SIGNOFF FAIL** on the slew of six pins of one tie-low net,
+and its ECO stage trimmed the clock skew only to 32.0 ps at TT, against the
+own check's 30 ps. These misses stand in `signoff/pending`, so `make signoff` on
+main ends OPEN until they are fixed. The table gives both runs.
 
 ## Targets and results
 
-Runs are described in `runs/`. Every row below is run r15 at commit 460aafb
-(clean clone, one part), from the log of the stage or the check named.
+Runs are described in `runs/`. Both columns are clean runs in one part, from
+the log of the stage or the check named: release 1.1 is run r15 at commit
+460aafb, and the flow on main is run r16 at commit ce229c6.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -98,6 +109,14 @@ Closed:
   margin.
 - One uninterrupted clean `make signoff` (run r15, 460aafb): SIGNOFF PASS
   and own checks PASS, release 1.1.
+- Where release 1.1's cells and power went, counted from r15's databases and
+  reports (`scripts/cell_counts.py`, `runs/r15_counts.rst`).
+- On main (ce229c6, run r16): scan chains stitched again by clock leaf after
+  the tree (`flow/scan_order.py`, 824 leaf crossings instead of 8,575, same
+  ports, lengths and segments), hold repair with the kit's HB delay cells,
+  and tree balancing with LVT delay cells (1,174 instead of 1,949 SLVT
+  buffers). The scan shift check, the gate-level runs and sign-off's timing
+  pass on r16's final netlist.
 - Sign-off timing: setup and hold in both modes at every corner (r15: hold
   at FF +2.3 ps, setup at SS +7.6 ps; r13c:
   hold at FF +1.0 ps in shift and +2.0 ps in func; r12: -5.6 ps; setup at SS
@@ -127,8 +146,9 @@ Open:
   diode cell, so the flow runs `check_antennas` after routing but has no
   antenna repair, and the sign-off antenna check has nothing to judge.
 - The floorplan check's scan-chain trace follows only direct flop-to-flop
-  connections. The scan shift simulation traces through buffers and passed
-  on run r15's final netlist.
+  connections, and runs on the placed database, before the chains are
+  stitched again after the tree. The scan shift simulation traces through
+  buffers.
 - Every timing model figure that involves an SRAM rests on its typical-only
   view and is an estimate, as is the SRAM power (integration notes).
 - Hold at FF is met by 2.3 ps. The ECO stage's 4 ps hold margin was 1.7 ps
@@ -136,7 +156,29 @@ Open:
   change upstream could leave a hold miss that only sign-off sees.
 - The global and detailed routing databases of r15 differ from r13's by a
   few bytes while every printed figure is equal; the cause was not looked
-  into.
+  into, and no stage of r16 was run twice to see whether the new flow shows
+  it.
+- Run r16 (main) is not signed off: six D pins of the scoring lanes'
+  `square_rows_q` registers on the tie-low net `_087513_`, which one TIELOx1
+  drives to 34 SRAM write-data pins as well, reach 401 ps of slew against
+  320 ps; repair leaves tie nets alone, and r15's worst slew pin on the same
+  net structure was 6.2% inside the limit. The fix is a tie cell beside each
+  group of loads, at placement.
+- Clock skew in r16: at TT on the ECO stage's extraction the core clock's
+  registers spread over 36.8 ps (r15: 34.7 ps), and the skew trim stopped at
+  32.0 ps, because the earliest registers hang on `clkdelay_530`, a BUFx8
+  that the tree stage put in front of seven registers of one leaf, RVT after
+  the trim's first round, with no buffer above it that feeds it alone.
+- Setup in r16 ended +2.07 ps on the ECO stage's extraction (r15: +7.58 ps),
+  at the stage's 2 ps setup margin, after eight swaps to a faster flavour.
+- The tree's latest registers (about 294 ps into the tree) sit behind a split
+  buffer and a repeater in solver slice 0's gated multiplier tree, and every
+  other leaf is delayed up to them. That branch was not brought earlier.
+- Each scoring lane's squaring stage is placed about 180 um west of the rest
+  of its lane. A placement region that held the lanes east cut placement's
+  repair cells by 932 in a trial, but took the clock tree's latest register
+  from 290.5 to 316.5 ps, past the insertion target, so it is not in the
+  flow (r16 record).
 - A flat run takes about 4 hours and 40 GB at its peak, so no second flat run
   can share the machine with one.
 
@@ -167,7 +209,7 @@ Other targets:
 | `make synth` | synthesis (`SCORING_LANES=1`, `2` or `3`) |
 | `make floorplan` | fixed outline, macros, keep-out, pins, taps, scan flops, power grid |
 | `make place` | bit slices seated, global placement, scan stitching with port buffers, bit slices again, repair, detailed placement |
-| `make cts`, `grt`, `route` | clock tree with setup and hold repair, global routing with repair, detailed routing |
+| `make cts`, `grt`, `route` | clock tree (tree and balancing, scan chains stitched again by clock leaf, setup and hold repair), global routing with repair, detailed routing |
 | `make eco`, `final`, `gds` | timing ECO on the routed database's extracted wires, final database with DEF and netlist, GDS |
 | `make picture`, `picture-placed` | the layout picture by unit, of the final or the placed design |
 | `make congestion` | the congestion map at global routing, from the router's usage per grid cell |
@@ -180,6 +222,7 @@ Other targets:
 | `make signoff` | every stage to GDS with the pictures and the hand-off views, then `signoff run` and the own checks |
 | `bash tb/run_bench.sh` | the testbench's twelve runs in Verilator, without the sign-off tool |
 | `python3 model/gen_cases.py` | regenerate `tests/cases/` from the model |
+| `openroad -python -no_splash -threads 2 scripts/cell_counts.py build` | count a build's added cells, hold cells, clock tree cells and power by group (as in `runs/r15_counts.rst`) |
 
 The design is one flat level with no hardened partition, so the sign-off
 command's timing of the final layout is already flat timing, and the project
