@@ -129,18 +129,77 @@ r15, after eight swaps to a faster flavour.
 Sign-off
 ========
 
-Sign-off ended **SIGNOFF FAIL** on the electrical check alone: slew at the
-six tie-net pins above, in both modes at every corner. The slack check
-passed all 36 items (setup and hold in both modes at SS, TT and FF).
+Sign-off ended **SIGNOFF FAIL** on the electrical check alone (27 passed;
+lock among them, with the locked limits, testbench and cases beside the
+clone; not applicable: frozen, antenna, rebuilt, levels, faults, record):
+slew at the six tie-net pins above, in both modes at every corner.
 
 ::
 
   FAIL  electrical   7 of 13 items passed, 662 s
           fail slew/func/FF: 6 pins over; worst u_back.lane0.u_score_lane0.square_rows_q[1]$_DFF_P_/D 0.4012 ns (at most 0.32)
   PASS  slack        36 of 36 items passed, 686 s
-  PASS  lvs          7 of 7 items passed, 899 s
-  PASS  power        4 of 4 items passed, 1643 s
+  PASS  clocks       16 of 16 items passed, 2580 s
+  PASS  gatesim      24 of 24 items passed, 2674 s
+  PASS  drc          3 of 3 items passed, 2698 s
+  SIGNOFF FAIL kirksville_reg (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Power at SS on the workload run is 64.9 mW (r15: 67.7 mW): the rows of the
-power check's instance table add to 52.1 mW, and the SRAM estimate adds
-12.8 mW.
+====== ====== ============== ============= ===================
+mode   corner setup (ps)     hold (ps)     r15 setup / hold
+====== ====== ============== ============= ===================
+func   SS     +2.1           +16.6         +7.6 / +13.4
+func   TT     +145.3         +10.7         +144.0 / +7.8
+func   FF     +202.3         +5.5          +202.8 / +2.3
+shift  SS     +566.3         +16.5         +564.5 / +8.0
+shift  TT     +658.5         +10.7         +657.5 / +7.8
+shift  FF     +708.8         +5.5          +708.8 / +2.3
+====== ====== ============== ============= ===================
+
+The ECO stage's hold (+5.01 ps) was 0.47 ps more pessimistic than sign-off's
+fast corner (+5.48 ps); in r15 it was 1.7 ps more optimistic. Its setup
+(+2.07 ps) equalled sign-off's at SS.
+
+================================ ================== ==================
+figure (sign-off)                r15                r16
+================================ ================== ==================
+placed cells                     109,431            102,420
+cell area                        15,900 um2         15,410 um2
+utilization, final               59.0%              57.9%
+wire                             685,796 um         667,556 um
+power at SS, workload            67.68 mW           64.94 mW
+clock tree power                 9.59 mW            7.10 mW
+registers                        10.89 mW           10.87 mW
+logic                            8.94 mW            8.70 mW
+SRAMs (estimate)                 38.26 mW           38.26 mW
+leakage                          3.35 mW            3.13 mW
+clock skew, latency at SS        27.5 ps, 358 ps    37.6 ps, 365 ps
+clock slew                       46.7 ps            47.8 ps
+IR drop                          1.00%              1.00%
+DRC stock markers                53,988             53,998
+frame cycles                     33,686             33,686
+================================ ================== ==================
+
+The power of the clock tree fell by 2.5 mW, most of the 2.7 mW. On r15's
+placed database at the tree stage, with the clock's default activity and
+estimated wires, the delay cells drew 1.05 mW against 5.10 mW for the
+BUFx4 buffers, while the leaf buffers behind them rose from 5.82 to 6.29 mW
+on their slower input edge (an estimate, not sign-off's figure).
+
+Own checks
+==========
+
+The own clock tree check on the final layout at TT missed skew: 32.0 ps
+against 30 ps, from 260.7 ps at ``u_front.u_lane0.low_sum_word_q[0]`` to
+292.8 ps at ``u_back.u_solver.g_slice[1].u_slice.g_pair[6].u_x.partner_select_q[3]``,
+as the ECO stage's trim had left it. Insertion (292.8 ps) and slew (55.9 ps
+at ``clkdelay_146/A``, one of the new delay cells' inputs) met their targets.
+The layout check passed: SLVT 5,978 of 102,420 cells (5.84%), utilization
+54.21% at the floorplan and 57.87% in the final layout, nothing in the
+keep-out.
+
+Not done
+========
+
+``signoff run --release`` was not run, since the run failed. No stage of
+r16 was run twice, so whether its routing databases repeat byte for byte
+was not checked. The lanes' squaring stages still sit west of their lanes.

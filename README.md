@@ -37,8 +37,7 @@ took the placed cells from 109,431 to 102,420, the hold cells from 8,528
 placed and 171 slowed to 2,186 and 94, and the power from 67.7 to 64.9
 mW, with setup and hold met at every corner. It is **not signed off**:
 sign-off ended **SIGNOFF FAIL** on the slew of six pins of one tie-low net,
-and its ECO stage trimmed the clock skew only to 32.0 ps at TT, against the
-own check's 30 ps. These misses stand in `signoff/pending`, so `make signoff` on
+its own clock tree check missed skew (32.0 ps against 30 ps at TT). These misses stand in `signoff/pending`, so `make signoff` on
 main ends OPEN until they are fixed. The table gives both runs.
 
 ## Targets and results
@@ -76,6 +75,24 @@ the log of the stage or the check named: release 1.1 is run r15 at commit
 | scan shift, reset X (own checks) | every chain flushes; no unknown control output | 8 chains, 14,201 flops, longest 2,003; no unknown output | r15 final netlist |
 | hand-off views (own check) | views agree with each other and the routed timing within 2% or 2 ps | pass: input setup within 0.01 ps, clock-to-output within 3.23 ps (0.5%) at SS, TT and FF | r15, 460aafb |
 | clock tree stage repeats | one database at the pinned thread count | r15's clock tree database is byte-identical to r13's, and a second run of the stage from r13's placed database at 10 threads gave the same database | r15, r13 |
+
+Run r16 (ce229c6, not signed off), where it moved from r15:
+
+| target | specification | r16 | r15 |
+|---|---|---|---|
+| placed cells (sign-off's count) | at most 100,000 at synthesis; a release target of 104,000 placed | 102,420 (93,148 after synthesis) | 109,431 |
+| hold cells of every stage | | 1,528 at the tree, 562 and 96 SRAM-input cells at global routing, 94 ECO swaps | 6,515, 1,772 and 241, 171 swaps |
+| clock tree delay cells | | 1,174 (HB1xp67 to HB4xp67 LVT, BUFx2 SLVT) | 1,949 BUFx4 SLVT |
+| power at SS, workload run | | 64.9 mW, of which SRAMs 38.3 mW (estimate), clock tree 7.1 mW and leakage 3.1 mW | 67.7 mW, clock tree 9.6 mW, leakage 3.3 mW |
+| setup and hold at sign-off | 0 | met: setup func SS +2.1 ps, TT +145.3 ps, FF +202.3 ps, shift SS +566.3 ps; hold FF +5.5 ps (both modes), TT +10.7 ps, SS +16.6 ps (func) and +16.5 ps (shift) | setup SS +7.6 ps, hold FF +2.3 ps |
+| ECO stage on extracted wires | | setup +2.07 ps, hold +5.01 ps | +7.58 ps, +4.00 ps |
+| slew (sign-off electrical) | Liberty limits | **missed**: 6 pins on one tie-low net, 401 ps against 320 ps | met |
+| clock skew at TT (own check) | under 30 ps | **36.8 ps, trimmed to 32.0 ps** on the ECO stage's extraction, 32.0 ps in the own check; insertion 292.8 ps, slew 55.9 ps | 34.7 to 28.0 ps; own check 28.0 ps |
+| clock tree (sign-off) | clock slew 60 ps | 47.8 ps, skew 37.6 ps, latency 365 ps at SS: pass | 46.7 ps, 27.5 ps, 358 ps |
+| DRC, LVS, IR drop | | 0 judged violations (53,998 stock markers), LVS pass, 1.00% | 0 (53,988), pass, 1.00% |
+| testbench, gate-level runs, coverage, mutants, frame | | bench 16 of 16, gate-level 24 of 24, 99.5% lines, 99.2% branches, mutants 30 of 30 and 18 of 20, 33,686 cycles | the same |
+| utilization, wire, SLVT | | 57.9% in the final layout, 667,556 um of wire, SLVT 5.84% | 59.0%, 685,796 um, 6.75% |
+| detailed routing | no violation | 0 after 7 iterations, 2 h 05 min | 0 after 5, 1 h 28 min |
 
 ## Status
 
