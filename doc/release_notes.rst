@@ -2,6 +2,17 @@
 Release notes
 =============
 
+After release 1.1
+=================
+
+Commit ce229c6 changes the clock tree stage: the tree is balanced with the
+kit's LVT delay cells, the scan chains are stitched again by clock leaf
+after the tree, and hold repair places the kit's delay cells. Its clean run
+r16 is not a release: sign-off failed on the slew of six pins of one tie-low
+net, and the own clock tree check missed skew (32.0 ps against 30 ps). Its
+figures and causes are in ``runs/r16_hold_and_tree.rst``. Release 1.1
+stays the hand-off, buildable from tag ``v1.1``.
+
 Release 1.1
 ===========
 

@@ -250,7 +250,7 @@ content of its inputs changes. Every OpenROAD stage runs on 10 threads
 (`FLOW_THREADS` in the Makefile), because results repeat only at a fixed
 thread count and detailed routing peaks at 39 GB on 10 threads. Pass
 `SIGNOFF_ARGS="--record -j 12"` to `make signoff` to have the sign-off command
-write `runs/signoff.csv` (the copy in `runs/` is run r15's). `ECO_REPAIR=off`
+write `runs/signoff.csv` (the copy in `runs/` is run r16's). `ECO_REPAIR=off`
 keeps the ECO stage to timing the routed database, `flavour` (the default)
 lets it swap cell flavours without new routing, and `full` adds delay
 buffers and sizing with a new route of the changed nets.
