@@ -195,7 +195,10 @@ as the ECO stage's trim had left it. Insertion (292.8 ps) and slew (55.9 ps
 at ``clkdelay_146/A``, one of the new delay cells' inputs) met their targets.
 The layout check passed: SLVT 5,978 of 102,420 cells (5.84%), utilization
 54.21% at the floorplan and 57.87% in the final layout, nothing in the
-keep-out.
+keep-out. The bit slices stand 0.00 um from their sites, the frame takes
+33,686 cycles on RTL and on the final netlist, the scan shift simulation
+flushed all eight chains of the reordered final netlist (14,201 flops,
+longest 2,003), and no control output was unknown after reset.
 
 Not done
 ========
