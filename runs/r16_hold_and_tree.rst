@@ -59,7 +59,9 @@ Run r16: clean run of ce229c6
 
 Run r16 is ``make signoff SIGNOFF_ARGS="--record -j 12"`` in a clean clone
 of ce229c6, started at 03:05 with an empty build folder and an empty HOME,
-on 10 threads, in one part. For its first hour placement trials of 4 threads and a CI run
+on 10 threads, in one part: 5 h 37 min 21 s (``make exit 2``, from the
+sign-off and own-check failures below), peak resident memory 39.5 GB
+(detailed routing). For its first hour placement trials of 4 threads and a CI run
 shared the machine. Stage ends: floorplan 03:10, placement 03:33, tree 03:38,
 scan order 03:40, clock tree repair 03:53, global routing 04:47, detailed
 routing 06:52 (2 h 05 min, seven iterations: 27,628, 4,069, 2,820, 90,
@@ -198,7 +200,9 @@ The layout check passed: SLVT 5,978 of 102,420 cells (5.84%), utilization
 keep-out. The bit slices stand 0.00 um from their sites, the frame takes
 33,686 cycles on RTL and on the final netlist, the scan shift simulation
 flushed all eight chains of the reordered final netlist (14,201 flops,
-longest 2,003), and no control output was unknown after reset.
+longest 2,003), and no control output was unknown after reset. The
+hand-off views were written and their own check passed. Every own check but
+the clock tree's passed (``own checks: FAIL: clock_tree``).
 
 Not done
 ========
