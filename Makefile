@@ -178,7 +178,7 @@ $(B)/4_2_scan.odb: $(B)/4_2_scan.stamp
 	$(call odb_stage,flow/scan_order.py,$(B)/4_1_tree.odb,$@,$(B)/4_2_scan.log)
 	@grep "^scan_order: chain lengths\|^scan_order: before\|^scan_order: after" $(B)/4_2_scan.log
 
-$(B)/4_cts.stamp: $(B)/4_2_scan.odb flow/cts_repair.tcl flow/clock_tree.tcl $(CTS_COMMON) FORCE
+$(B)/4_cts.stamp: $(B)/4_2_scan.odb flow/cts_repair.tcl flow/ties.tcl flow/clock_tree.tcl $(CTS_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(FLOW_SETTINGS) $(FLOW_HOLD_CELLS))
 $(B)/4_cts.odb: $(B)/4_cts.stamp
 	$(call openroad_stage,flow/cts_repair.tcl,$(B)/4_2_scan.odb,$@,$(B)/4_cts.log)

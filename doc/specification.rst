@@ -646,6 +646,20 @@ the gates in place avoids the drop, but nearly triples the builder's
 balancing delay buffers on the core clock, against an insertion delay that is
 already close to its target.
 
+Tie cells. Synthesis maps each constant to one tie cell for the whole block,
+and the tie-low net drives 34 write-data pins of the four SRAMs in the east
+half (``u_front.u_corr0``, ``u_corr1``, ``u_pos0``, ``u_pos1``) and six register
+inputs of the scoring lanes, from one TIELOx1 in the south-west corner.
+Repair leaves tie nets alone, and in run r16 the six register pins read
+401 ps of slew against the 320 ps limit after routing. Before its repair,
+the clock tree stage's repair step therefore gives every load of a tie net
+that lies more than 20 um from each tie cell of the net a tie cell of its
+own at its pin, which the loads within 20 um of it share, taking loads in
+name order, and removes a tie cell left without loads; detailed placement
+then legalizes the new cells. On run r16's database five TIELOx1 cells,
+one beside each SRAM's pins and one beside the six registers, took the 40
+loads, and the first cell was removed.
+
 Timing ECO
 ==========
 
@@ -659,7 +673,15 @@ target less 2 ps) before the latest register, and gives it the next slower
 flavour (SLVT to LVT, LVT to RVT). A leaf driver that is RVT already passes
 the swap to the buffer that feeds it alone, where the tree has one. A swap
 that makes the leaf's registers the latest of the tree, or leaves them over
-50 ps of clock-pin slew, is taken back. Rounds go on until the skew is within
+50 ps of clock-pin slew, is taken back. Where that chain has no slower
+flavour left either, the nearest buffer up the tree that has one takes the
+next slower flavour although it feeds other leaves too, one such buffer at a
+time, and keeps it only where no register of the clock then arrives later
+than the latest before and neither a register's clock-pin slew nor the
+slew at a pin that the buffer drives passes 50 ps. (In run r16 the
+trim stopped at 32.0 ps, because its earliest registers hung on a partial
+leaf's delay buffer that was RVT already and shared its leaf buffer with
+another group.) Rounds go on until the skew is within
 28 ps or no leaf is left to slow. The latest registers cannot be made earlier
 this way, since the buffers above them are SLVT already. The swaps keep every
 wire, and the flavour swaps for timing below start from the trimmed tree. In
@@ -670,7 +692,8 @@ check then measured on the final layout.
    one function and size have the same outline and pin shapes, and differ
    only in their threshold implant layers, which the kit's layout rules ask
    only not to overlap. For each endpoint that misses setup by less than a
-   2 ps margin, the cell with the largest stage delay on its worst data path
+   4 ps margin (2 ps above the sign-off target of 2 ps; in run r16, with a
+   2 ps margin, the swaps stopped at +2.1 ps and sign-off read +2.07 ps), the cell with the largest stage delay on its worst data path
    takes the next faster flavour, if the hold slack through it stays above
    10 ps. For each endpoint under the 5 ps hold margin, the cell with the
    largest stage delay on its worst data path takes the next slower flavour,

@@ -59,6 +59,11 @@ export CTS_DELAY_STEP = 15
 export CTS_SLOW_STEP = 5
 export CTS_DELAY_ROUNDS = 5
 
+# Tie nets: loads farther than this from every tie cell of their net get a
+# tie cell of their own at the repair step (um), so that each TIELOx1
+# drives only pins near it.
+export CTS_TIE_RADIUS = 20
+
 # Margins kept by repair after the tree (ps)
 export CTS_SETUP_MARGIN = 10
 export CTS_HOLD_MARGIN = 5

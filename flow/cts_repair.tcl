@@ -8,6 +8,10 @@ set_flow_dont_use
 set_routing_layers -signal $::env(PL_SIGNAL_LAYERS) -clock $::env(PL_CLOCK_LAYERS)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
+# A tie cell beside each group of loads of a tie net (flow/ties.tcl)
+source $::env(FLOW_DIR)/ties.tcl
+split_tie_nets $::env(CTS_TIE_RADIUS)
+
 # Read the constraints again with the tree built, so that the port budgets count
 # from the registers' mean clock arrival
 set ::clock_tree_built 1

@@ -15,8 +15,10 @@ export ECO_REPAIR = flavour
 # a cell must keep through its output to become faster (ps), the setup slack
 # that a cell must keep to become slower (ps), and the rounds. On r12's routed
 # database, five cells on the two failing paths took setup from -0.44 ps to
-# +6.94 ps.
-export ECO_SETUP_MARGIN = 2
+# +6.94 ps. The specification asks for 2 ps of setup slack at sign-off; run
+# r16's swaps stopped at +2.1 ps with this margin at 2 ps, and sign-off read
+# +2.07 ps, so the margin keeps 2 ps above that target.
+export ECO_SETUP_MARGIN = 4
 # The flavour that only hold swaps place, beyond the flavours in use (the
 # placement and every repair before this stage leave it out), so that an LVT
 # cell on a hold path can be slowed without new routing. The final database,

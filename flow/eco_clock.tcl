@@ -14,6 +14,12 @@
 # outline and pins and so every wire; a leaf driver at RVT already passes the
 # swap to the buffer that feeds it alone, if there is one. A swap that would make its registers
 # the latest, or take their clock-pin slew over the guard, is taken back.
+# Where that chain has no slower flavour left either, the nearest buffer up
+# the tree that has one is slowed although it feeds other leaves too, one
+# such buffer at a time, and kept only where no register of the clock then
+# comes later than the latest before and neither a register's clock-pin slew
+# nor the slew at a pin that the buffer drives passes the guard (run r16
+# stopped at 32.0 ps on such a leaf).
 #
 # The step runs in a session of its own at TT, on the parasitics that the
 # ECO stage has just extracted, and writes the swaps that it keeps for the
@@ -128,6 +134,31 @@ proc upstream_cell {cell} {
     }
 }
 
+# The nearest buffer up the chain of a leaf driver that has a slower
+# flavour, whether or not it feeds other leaves too. Empty where the chain
+# reaches a cell that is not a buffer, or the clock port, first.
+proc shared_upstream_cell {cell} {
+    while {1} {
+        set inst [sta::sta_to_db_inst $cell]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return ""
+        }
+        if {[flavour_twin [$inst getMaster] 1] ne "NULL"} {
+            return $cell
+        }
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set net [get_nets -quiet -of_objects $input]
+        if {$net eq ""} {
+            return ""
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+    }
+}
+
 set swaps {}
 set figures [all_figures $leaves]
 lassign [spread $figures] early late
@@ -138,12 +169,14 @@ for {set round 1} {$round <= $::env(ECO_CLOCK_ROUNDS)} {incr round} {
     set floor [expr {$late - $target}]
     # Every leaf with a register before the window and a slower twin
     set tried {}
+    set stuck {}
     dict for {leaf figure} $figures {
         lassign $figure leaf_early leaf_late
         if {$leaf_early >= $floor} continue
         set cell [upstream_cell [dict get $leaf_cells $leaf]]
         if {$cell eq ""} {
             puts [format "eco_clock: %s and the chain that feeds it alone have no slower flavour, its registers from %.1f ps" $leaf $leaf_early]
+            lappend stuck $leaf
             continue
         }
         set inst [sta::sta_to_db_inst $cell]
@@ -152,7 +185,6 @@ for {set round 1} {$round <= $::env(ECO_CLOCK_ROUNDS)} {incr round} {
         replace_cell $cell [$twin getName]
         dict set tried $leaf [list $cell $from]
     }
-    if {![dict size $tried]} break
     sta::delays_invalid
     # Take back each swap that made its registers the latest or their slew too high
     set kept 0
@@ -171,9 +203,54 @@ for {set round 1} {$round <= $::env(ECO_CLOCK_ROUNDS)} {incr round} {
     sta::delays_invalid
     set figures [all_figures $leaves]
     lassign [spread $figures] early late
-    puts [format "eco_clock: round %d, %d leaf drivers slowed, %d taken back; %.1f ps to %.1f ps, skew %.1f ps" \
-        $round $kept $undone $early $late [expr {$late - $early}]]
-    if {!$kept} break
+    # A leaf whose own chain has no slower flavour left tries the nearest
+    # buffer up the chain that has one, though it feeds other leaves too: one
+    # at a time, kept only where no register of the clock comes later than
+    # the latest before it and no clock-pin slew passes the guard
+    set shared_kept 0
+    set shared_undone 0
+    set shared {}
+    foreach leaf $stuck {
+        set cell [shared_upstream_cell [dict get $leaf_cells $leaf]]
+        if {$cell ne ""} {
+            dict set shared [get_full_name $cell] $cell
+        }
+    }
+    foreach name [lsort [dict keys $shared]] {
+        set cell [dict get $shared $name]
+        set inst [sta::sta_to_db_inst $cell]
+        set from [[$inst getMaster] getName]
+        replace_cell $cell [[flavour_twin [$inst getMaster] 1] getName]
+        sta::delays_invalid
+        set trial [all_figures $leaves]
+        lassign [spread $trial] trial_early trial_late
+        # Slew at the registers and at the pins that the slowed buffer drives
+        set worst_slew 0
+        dict for {leaf figure} $trial {
+            set worst_slew [expr {max($worst_slew, [lindex $figure 2])}]
+        }
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+        }
+        if {$trial_late > $late || $worst_slew > $slew_guard} {
+            replace_cell $cell $from
+            sta::delays_invalid
+            incr shared_undone
+            puts [format "eco_clock: slowing shared %s took the latest register to %.1f ps or a slew to %.1f ps, taken back" \
+                [get_full_name $cell] $trial_late $worst_slew]
+        } else {
+            lappend swaps [list [get_full_name $cell] $from [get_property $cell ref_name]]
+            incr shared_kept
+            set figures $trial
+            puts [format "eco_clock: shared %s slowed from %s; %.1f ps to %.1f ps" \
+                [get_full_name $cell] $from $trial_early $trial_late]
+        }
+    }
+    lassign [spread $figures] early late
+    puts [format "eco_clock: round %d, %d leaf drivers slowed, %d taken back, %d shared buffers slowed, %d taken back; %.1f ps to %.1f ps, skew %.1f ps" \
+        $round $kept $undone $shared_kept $shared_undone $early $late [expr {$late - $early}]]
+    if {!$kept && !$shared_kept} break
 }
 
 # The earliest and the latest register, for the log
