@@ -112,8 +112,10 @@ extraction:
 
 - Slew. Six D pins of the scoring lanes' ``square_rows_q`` registers, which
   take a constant 0, share the tie-low net ``_087513_`` with 34 write-data
-  pins of ``u_front.u_corr0.u_macro``. One TIELOx1 at (35.1, 1.9) um drives
-  them all, and the pins read 397.7 to 399.3 ps against the 320 ps limit. The
+  pins of the four SRAMs ``u_front.u_corr0``, ``u_corr1``, ``u_pos0`` and
+  ``u_pos1`` in the east half (this record first named ``u_corr0`` alone; the
+  net's loads were listed again on r16's clock tree database). One TIELOx1
+  at (35.1, 1.9) um drives them all, and the pins read 397.7 to 399.3 ps against the 320 ps limit. The
   net and its loads are the same as in r15, whose worst slew pin was 6.2%
   inside the limit. Repair leaves tie nets alone, so the net depends on how
   the router lays it. The fix is a tie cell beside each group of loads,

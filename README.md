@@ -176,19 +176,25 @@ Open:
   few bytes while every printed figure is equal; the cause was not looked
   into, and no stage of r16 was run twice to see whether the new flow shows
   it.
-- Run r16 (main) is not signed off: six D pins of the scoring lanes'
+- Run r16 (ce229c6) is not signed off: six D pins of the scoring lanes'
   `square_rows_q` registers on the tie-low net `_087513_`, which one TIELOx1
-  drives to 34 SRAM write-data pins as well, reach 401 ps of slew against
-  320 ps; repair leaves tie nets alone, and r15's worst slew pin on the same
-  net structure was 6.2% inside the limit. The fix is a tie cell beside each
-  group of loads, at placement.
+  in the south-west corner drives to 34 write-data pins of four SRAMs as
+  well, reach 401 ps of slew against 320 ps; repair leaves tie nets alone,
+  and r15's worst slew pin on the same net structure was 6.2% inside the
+  limit. Commit 9319438 gives every group of tie loads a tie cell beside it
+  at the clock tree repair step (`flow/ties.tcl`; five TIELOx1 cells on
+  r16's database); it has not yet been through sign-off.
 - Clock skew in r16: at TT on the ECO stage's extraction the core clock's
   registers spread over 36.8 ps (r15: 34.7 ps), and the skew trim stopped at
   32.0 ps, because the earliest registers hang on `clkdelay_530`, a BUFx8
   that the tree stage put in front of seven registers of one leaf, RVT after
-  the trim's first round, with no buffer above it that feeds it alone.
+  the trim's first round, with no buffer above it that feeds it alone. In
+  9319438 the trim slows the nearest shared buffer above such a leaf, one
+  at a time, where that makes no register later than the latest; on r16's
+  routed database it then reached 28.0 ps. Not yet through sign-off.
 - Setup in r16 ended +2.07 ps on the ECO stage's extraction (r15: +7.58 ps),
   at the stage's 2 ps setup margin, after eight swaps to a faster flavour.
+  9319438 raises that margin to 4 ps.
 - The tree's latest registers (about 294 ps into the tree) sit behind a split
   buffer and a repeater in solver slice 0's gated multiplier tree, and every
   other leaf is delayed up to them. That branch was not brought earlier.
