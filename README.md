@@ -38,8 +38,11 @@ placed and 171 slowed to 2,186 and 94, and the power from 67.7 to 64.9
 mW, with setup and hold met at every corner. It is **not signed off**:
 sign-off ended **SIGNOFF FAIL** on the slew of six pins of one tie-low net,
 its own clock tree check missed skew (32.0 ps against 30 ps at TT); every
-other own check passed (5 h 37 min, make exit 2). These misses stand in `signoff/pending`, so `make signoff` on
-main ends OPEN until they are fixed. The table gives both runs.
+other own check passed (5 h 37 min, make exit 2). Commit 9319438 fixes
+both causes (Status, Open); the pending list is empty again, so `make
+signoff` on main ends SIGNOFF FAIL, not OPEN, if either miss comes back.
+No run of the fixed flow has been through sign-off yet. The table gives
+both runs.
 
 ## Targets and results
 
