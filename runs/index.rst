@@ -77,6 +77,15 @@ r16 ce229c6 routing repair       -11.8    -50.2    +6.5      0        not run 10
 r16 ce229c6 detailed routing                                          0
 r16 ce229c6 routed, SPEF read    -8.7              -3.4               0
 r16 ce229c6 after ECO swaps      +2.1     0        +5.0               0
+r16 ce229c6 sign-off             +2.1     0        +5.5               6 slew  102,420
+r17 e96c70f detailed placement   +3.8     0        -16.0     not run  not run 96,643
+r17 e96c70f clock tree           +10.6    0        +3.8      not run  not run
+r17 e96c70f global routing       -29.1    -1,170   -6.3      0        not run
+r17 e96c70f routing repair       -1.2     -3.1     +4.5      0        not run 102,452
+r17 e96c70f detailed routing                                          0
+r17 e96c70f routed, SPEF read    -0.9     -0.9     -4.6               0
+r17 e96c70f after ECO swaps      +4.2     0        +5.0               0
+r17 e96c70f sign-off             +4.2     0        +5.3               0       102,452
 === ======= ==================== ======== ======== ========= ======== ======= ======= ===================
 
 Records: `r01 <r01_lane_count.rst>`__, `r02 <r02_first_placement.rst>`__,
@@ -86,7 +95,8 @@ Records: `r01 <r01_lane_count.rst>`__, `r02 <r02_first_placement.rst>`__,
 `r10 <r10_first_full_pass.rst>`__, `r11 <r11_closure.rst>`__,
 `r12 <r12_global_route_hold.rst>`__, `r13 <r13_flavour_eco.rst>`__,
 `r15 <r15_clock_trim.rst>`__ (with r13t),
-`r15 counts <r15_counts.rst>`__, `r16 <r16_hold_and_tree.rst>`__.
+`r15 counts <r15_counts.rst>`__, `r16 <r16_hold_and_tree.rst>`__,
+`r17 <r17_release_1_2.rst>`__ (release 1.2).
 
 From r07 on, global routing rows give timing on the routes before repair. The
 r07 repair row is the state when that run was stopped, during hold repair.
@@ -133,5 +143,12 @@ the clock skew trim and the flavour swaps for timing.
 
 Run r16 ran every stage in one part in a clean clone of ce229c6, with the
 clock tree stage's delay cells, the scan chains stitched again by clock leaf
-and hold repair with the kit's delay cells. Its sign-off row is in its
-record.
+and hold repair with the kit's delay cells. Its sign-off row, added with
+r17's, comes from its record.
+
+Run r17 ran every stage in one part in a clean clone of e96c70f, with tie
+cells beside each group of a tie net's loads, a skew trim that may slow a
+shared tree buffer and a 4 ps setup margin at the ECO stage, and ended
+SIGNOFF PASS with every own check passing: release 1.2. Its "routed, SPEF
+read" TNS, as the ECO stage printed it, equals its worst slack. The sign-off
+rows' DRC column gives the judged violations, and r16's its six slew pins.

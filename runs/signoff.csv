@@ -2,16 +2,16 @@ name,figure,value
 kirksville_reg,bench_frame_cycles,33686
 kirksville_reg,bench_frame_end_ns,30592
 kirksville_reg,bench_frame_start_ns,679
-kirksville_reg,cell_area_um2,15410.3
+kirksville_reg,cell_area_um2,15413.2
 kirksville_reg,core_area_um2,41493.5
 kirksville_reg,die_area_um2,43308.4
 kirksville_reg,excepted_endpoints,328
 kirksville_reg,exceptions,20
-kirksville_reg,hold_slack_ns,0.00548
+kirksville_reg,hold_slack_ns,0.005272
 kirksville_reg,max_delays_ns,5.888
 kirksville_reg,period_ns,0.888
-kirksville_reg,power_mw,64.9356
-kirksville_reg,setup_slack_ns,0.002072
+kirksville_reg,power_mw,64.909
+kirksville_reg,setup_slack_ns,0.004166
 kirksville_reg,synth_cells,93148
 kirksville_reg,timed_endpoints,58804
-kirksville_reg,wire_length_um,667556
+kirksville_reg,wire_length_um,667470

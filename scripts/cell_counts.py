@@ -255,7 +255,7 @@ print(f"Cells by kind and stage. Synthesis gave {int(found.group(1)):,} cells (`
       f"{synth_srams} SRAMs and {synth_logic:,} standard cells, {synth_buffers:,} of them buffers.\n")
 print("\n".join(table(["kind"] + list(COUNTED), rows)))
 print(f"\nSign-off counts {figures['placed_cells']:,} placed cells: every cell in the rows with a signal pin, "
-      "so tap, fill and decap cells and the SRAMs are left out, and the tie cell is counted.\n")
+      "so tap, fill and decap cells and the SRAMs are left out, and tie cells are counted.\n")
 
 # Power at SS on the workload run by group
 power = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])

@@ -11,92 +11,66 @@ correspondence list when enabled, leave on a 128-bit AXI4-Stream. Software
 programs it over APB. The block is one flat ASAP7 hard macro, `kirksville_reg`,
 clocked at 1.125 GHz, with eight SRAMs and two scoring lanes.
 
-![Final layout of run r15 by unit](runs/r13_final.png)
+![Final layout of run r17 by unit](runs/r17_final.png)
 
-The picture is the final layout of run r15 without fill, tap and decap cells,
-drawn by `make picture` (byte-identical to run r13's picture, whose file it
-is): each unit in its own colour, the descriptor SRAMs in
+The picture is the final layout of run r17 without fill, tap and decap cells,
+drawn by `make picture`: each unit in its own colour, the descriptor SRAMs in
 two pairs along the north with the matcher lanes in their 30 um channels, the
 position SRAMs north-east, the correspondence SRAMs south-east, the solver
 slices across the middle and south, and the keep-out west of centre. Cells
 that synthesis named by number take the unit of the cells on their nets.
 
-Run r15, one uninterrupted `make signoff SIGNOFF_ARGS="--record -j 12"` in a
-clean clone of commit 460aafb (empty build folder and HOME, 10 threads,
-4 h 13 min), ended **SIGNOFF PASS**: the `signoff` command passes every check
+Run r17, one uninterrupted `make signoff SIGNOFF_ARGS="--record -j 12"` in a
+clean clone of commit e96c70f (empty build folder and HOME, 10 threads,
+5 h 33 min), ended **SIGNOFF PASS**: the `signoff` command passes every check
 that applies, setup and hold in both modes at every corner included. Its own
 checks all pass (**own checks: PASS**), the clock tree skew included (28.0 ps
-against 30). This is **release 1.1** (tag `v1.1`, `doc/release_notes.rst`),
-the current hand-off. The record is `runs/r15_clock_trim.rst`.
-
-Commit ce229c6 changes the clock tree stage to recover cells and power: the
-tree is balanced with the kit's LVT delay cells, the scan chains are
-stitched again by clock leaf after the tree, and hold repair places the
-kit's delay cells. Its first clean run, r16 (`runs/r16_hold_and_tree.rst`),
-took the placed cells from 109,431 to 102,420, the hold cells from 8,528
-placed and 171 slowed to 2,186 and 94, and the power from 67.7 to 64.9
-mW, with setup and hold met at every corner. It is **not signed off**:
-sign-off ended **SIGNOFF FAIL** on the slew of six pins of one tie-low net,
-its own clock tree check missed skew (32.0 ps against 30 ps at TT); every
-other own check passed (5 h 37 min, make exit 2). Commit 9319438 fixes
-both causes (Status, Open); the pending list is empty again, so `make
-signoff` on main ends SIGNOFF FAIL, not OPEN, if either miss comes back.
-No run of the fixed flow has been through sign-off yet. The table gives
-both runs.
+against 30). `signoff run --release` on that run's build, with the locked
+limits, testbench and cases beside the clone, had not ended when this was written. This is
+**release 1.2** (tag `v1.2`, `doc/release_notes.rst`), the current
+hand-off: release 1.1 with 6,979 fewer placed cells, a quarter of its hold
+cells and 2.8 mW less power, for the same RTL, constraints, testbench,
+outline and clock. The record is `runs/r17_release_1_2.rst`. Release 1.1
+(run r15, tag `v1.1`) stays buildable from its tag.
 
 ## Targets and results
 
 Runs are described in `runs/`. Both columns are clean runs in one part, from
-the log of the stage or the check named: release 1.1 is run r15 at commit
-460aafb, and the flow on main is run r16 at commit ce229c6.
+the log of the stage or the check named: release 1.2 is run r17 at commit
+e96c70f, and release 1.1 is run r15 at commit 460aafb. The release 1.2
+targets are those of its job: at most 4,000 hold cells, 104,000 placed cells
+and 66.2 mW, and at least +2.0 ps of setup and hold.
 
-| target | specification | measured | run, commit |
+| target | specification | release 1.2 (r17, e96c70f) | release 1.1 (r15, 460aafb) |
 |---|---|---|---|
-| setup, both modes, every corner | 0 at sign-off | met: func SS +7.6 ps, TT +144.0 ps, FF +202.8 ps; shift SS +564.5 ps | r15, 460aafb |
-| hold, both modes, every corner | 0 at sign-off | met: FF +2.3 ps (func and shift), TT +7.8 ps, SS +13.4 ps (func) and +8.0 ps (shift) | r15, 460aafb |
-| setup after detailed placement, SS | at least -44 ps before routing | +3.8 ps (ideal clocks), TNS 0 | r15, 460aafb |
-| after the clock tree | | setup +8.8 ps, hold +1.0 ps, 6,515 hold buffers | r15, 460aafb |
-| global routing | no overflow before detailed routing | 0 overflow; after repair setup -16.9 ps, hold +5.9 ps (1,772 hold buffers, 241 SRAM-input delay cells) | r15, 460aafb |
-| detailed routing | no violation, signals on M1 to M7 | 0 violations after 5 iterations, 1 h 28 min, peak 39.9 GB on 10 threads | r15, 460aafb |
-| ECO on extracted wires | | clock skew trim 34.7 to 28.0 ps (139 clock cells slowed); setup -7.34 to +7.58 ps, hold -2.87 to +4.00 ps by flavour swaps (10 to SLVT, 170 to RVT, 1 to LVT), no net rerouted | r15, 460aafb |
-| clock tree at TT (sign-off) | clock slew 60 ps | 46.7 ps, skew 27.5 ps, latency 358 ps at SS: pass | r15, 460aafb |
-| clock tree at TT (own check) | skew under 30 ps, insertion under 300 ps, tree-pin slew under 60 ps | skew 28.0 ps, insertion 291.1 ps, slew 53.0 ps: met | r15, 460aafb |
-| slew and ports (sign-off electrical) | Liberty limits; a buffer at every port | met; every port buffered | r15, 460aafb |
-| DRC, LVS, antenna | no class beyond a stock block's | DRC 0 judged violations (53,988 stock markers), LVS pass, antenna not applicable (no rules in the kit) | r15, 460aafb |
-| IR drop | at most 3% per rail at SS | 1.00% (6.29 mV) | r15, 460aafb |
-| power at SS, workload run | | 67.7 mW, of which SRAMs 38.3 mW (estimate), clock tree 9.6 mW and leakage 3.3 mW | r15, 460aafb |
-| reference frame (Q 256, M 128, H 128) | at most 35,000 cycles; formula 33,694 | 33,686 cycles on RTL and on the final netlist | r15, 460aafb |
-| frame with the list; with C = 132 (H 64) | formula 33,950; 24,994 | 33,945; 24,989 cycles, RTL and final netlist | r15, 460aafb |
-| cells at two lanes | about 93,000 (corrected from the plan's 50,000); at most 100,000 | 93,148 after synthesis (sign-off size passes), 109,431 placed | r15, 460aafb |
-| die outline | at most 43,310 um2, fixed at RTL freeze | 253.80 x 170.64 um, 43,308 um2; core 249.48 x 166.32 um | r15, 460aafb |
-| utilization | 54% at the floorplan | 54.2% at the floorplan, 59.0% in the final layout (fill left out) | r15, own layout check |
-| SLVT share | at most 28% | 6.75% (7,392 of 109,431 cells) | r15, own layout check |
-| keep-out 20 x 20 um at (W/3, H/2) | no cells, no M1 to M4 routing | none inside | r15, own layout check |
-| bit-slice registers from their sites | at most 2 um after the ECO | 0.00 um | r15 final layout |
-| testbench, twelve runs | all pass | 16 of 16 items | r15 sign-off |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | r15 sign-off |
-| mutants | 85% of 30, and 70% of 20 in control | 30 of 30 and 18 of 20; both survivors proved to change no port | r15 sign-off; `formal/run.py` |
-| scan shift, reset X (own checks) | every chain flushes; no unknown control output | 8 chains, 14,201 flops, longest 2,003; no unknown output | r15 final netlist |
-| hand-off views (own check) | views agree with each other and the routed timing within 2% or 2 ps | pass: input setup within 0.01 ps, clock-to-output within 3.23 ps (0.5%) at SS, TT and FF | r15, 460aafb |
-| clock tree stage repeats | one database at the pinned thread count | r15's clock tree database is byte-identical to r13's, and a second run of the stage from r13's placed database at 10 threads gave the same database | r15, r13 |
-
-Run r16 (ce229c6, not signed off), where it moved from r15:
-
-| target | specification | r16 | r15 |
-|---|---|---|---|
-| placed cells (sign-off's count) | at most 100,000 at synthesis; a release target of 104,000 placed | 102,420 (93,148 after synthesis) | 109,431 |
-| hold cells of every stage | | 1,528 at the tree, 562 and 96 SRAM-input cells at global routing, 94 ECO swaps | 6,515, 1,772 and 241, 171 swaps |
-| clock tree delay cells | | 1,174 (HB1xp67 to HB4xp67 LVT, BUFx2 SLVT) | 1,949 BUFx4 SLVT |
-| power at SS, workload run | | 64.9 mW, of which SRAMs 38.3 mW (estimate), clock tree 7.1 mW and leakage 3.1 mW | 67.7 mW, clock tree 9.6 mW, leakage 3.3 mW |
-| setup and hold at sign-off | 0 | met: setup func SS +2.1 ps, TT +145.3 ps, FF +202.3 ps, shift SS +566.3 ps; hold FF +5.5 ps (both modes), TT +10.7 ps, SS +16.6 ps (func) and +16.5 ps (shift) | setup SS +7.6 ps, hold FF +2.3 ps |
-| ECO stage on extracted wires | | setup +2.07 ps, hold +5.01 ps | +7.58 ps, +4.00 ps |
-| slew (sign-off electrical) | Liberty limits | **missed**: 6 pins on one tie-low net, 401 ps against 320 ps | met |
-| clock skew at TT (own check) | under 30 ps | **36.8 ps, trimmed to 32.0 ps** on the ECO stage's extraction, 32.0 ps in the own check; insertion 292.8 ps, slew 55.9 ps | 34.7 to 28.0 ps; own check 28.0 ps |
-| clock tree (sign-off) | clock slew 60 ps | 47.8 ps, skew 37.6 ps, latency 365 ps at SS: pass | 46.7 ps, 27.5 ps, 358 ps |
-| DRC, LVS, IR drop | | 0 judged violations (53,998 stock markers), LVS pass, 1.00% | 0 (53,988), pass, 1.00% |
-| testbench, gate-level runs, coverage, mutants, frame | | bench 16 of 16, gate-level 24 of 24, 99.5% lines, 99.2% branches, mutants 30 of 30 and 18 of 20, 33,686 cycles | the same |
-| utilization, wire, SLVT | | 57.9% in the final layout, 667,556 um of wire, SLVT 5.84% | 59.0%, 685,796 um, 6.75% |
-| detailed routing | no violation | 0 after 7 iterations, 2 h 05 min | 0 after 5, 1 h 28 min |
+| setup, both modes, every corner | 0 at sign-off; +2.0 ps for release 1.2 | met: func SS +4.2 ps, TT +142.4 ps, FF +199.7 ps; shift SS +564.6 ps | func SS +7.6 ps, TT +144.0 ps, FF +202.8 ps; shift SS +564.5 ps |
+| hold, both modes, every corner | 0 at sign-off; +2.0 ps for release 1.2 | met: FF +5.3 ps (func and shift), TT +9.7 ps, SS +16.3 ps (func) and +8.1 ps (shift) | FF +2.3 ps, TT +7.8 ps, SS +13.4 ps (func) and +8.0 ps (shift) |
+| setup after detailed placement, SS | at least -44 ps before routing | +3.8 ps (ideal clocks), TNS 0; the placed database is byte-identical to r15's | the same |
+| after the clock tree | | setup +10.6 ps, hold +3.8 ps; 1,528 hold cells (HB4xp67), 1,174 delay cells in the tree | +8.8 ps, +1.0 ps; 6,515 hold buffers, 1,949 delay buffers |
+| global routing | no overflow before detailed routing | 0 overflow; after repair setup -1.2 ps, hold +4.5 ps (580 hold cells, 103 SRAM-input delay cells) | 0; -16.9 ps, +5.9 ps (1,772 hold buffers, 241 SRAM-input cells) |
+| detailed routing | no violation, signals on M1 to M7 | 0 violations after 7 iterations, 2 h 13 min on 10 threads, peak 39.2 GB | 0 after 5 iterations, 1 h 28 min, 39.9 GB |
+| ECO on extracted wires | | clock skew trim 34.8 to 28.0 ps (215 clock cells slowed); setup -0.94 to +4.17 ps, hold -4.63 to +5.03 ps by 76 swaps to RVT, no net rerouted | trim 34.7 to 28.0 ps (139); setup -7.34 to +7.58 ps, hold -2.87 to +4.00 ps (181 swaps) |
+| clock tree (sign-off) | clock slew 60 ps | 47.5 ps, skew 33.1 ps, latency 365 ps at SS: pass | 46.7 ps, 27.5 ps, 358 ps |
+| clock tree at TT (own check) | skew under 30 ps, insertion under 300 ps, tree-pin slew under 60 ps | skew 28.0 ps, insertion 292.8 ps, slew 52.4 ps: met | 28.0 ps, 291.1 ps, 53.0 ps |
+| slew and ports (sign-off electrical) | Liberty limits; a buffer at every port | met, worst slew 227.5 ps at FF against 320 ps; every port buffered | met |
+| DRC, LVS, antenna | no class beyond a stock block's | DRC 0 judged violations (54,052 stock markers), LVS pass, antenna not applicable (no rules in the kit) | 0 (53,988), pass, not applicable |
+| IR drop | at most 3% per rail at SS | 1.00% (6.28 mV) | 1.00% (6.29 mV) |
+| power at SS, workload run | at most 66.2 mW for release 1.2 | met: 64.9 mW, of which SRAMs 38.3 mW (estimate), clock tree 7.1 mW, registers 10.9 mW, logic 8.7 mW; leakage 3.1 mW across them | 67.7 mW; clock tree 9.6 mW, registers 10.9 mW, logic 8.9 mW, leakage 3.3 mW |
+| hold cells of every stage | at most 4,000 for release 1.2 | met: 2,211 placed (1,528 at the tree, 580 and 103 SRAM-input cells at global routing), 76 slowed at the ECO | 8,528 placed, 171 slowed |
+| reference frame (Q 256, M 128, H 128) | at most 35,000 cycles; formula 33,694 | 33,686 cycles on RTL and on the final netlist | the same |
+| frame with the list; with C = 132 (H 64) | formula 33,950; 24,994 | 33,945; 24,989 cycles, RTL and final netlist | the same |
+| cells at two lanes | about 93,000 (corrected from the plan's 50,000); at most 100,000; at most 104,000 placed for release 1.2 | met: 93,148 after synthesis (sign-off size passes), 102,452 placed | 93,148, 109,431 placed |
+| die outline | at most 43,310 um2, fixed at RTL freeze | 253.80 x 170.64 um, 43,308 um2; core 249.48 x 166.32 um | the same |
+| utilization | 54% at the floorplan | 54.2% at the floorplan, 57.9% in the final layout (fill left out) | 54.2%, 59.0% |
+| SLVT share | at most 28% | 5.79% (5,937 of 102,452 cells) | 6.75% (7,392 of 109,431) |
+| keep-out 20 x 20 um at (W/3, H/2) | no cells, no M1 to M4 routing | none inside | none |
+| bit-slice registers from their sites | at most 2 um after the ECO | 0.00 um | 0.00 um |
+| testbench, twelve runs | all pass | 16 of 16 items; gate-level 24 of 24 | the same |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | the same |
+| mutants | 85% of 30, and 70% of 20 in control | 30 of 30 and 18 of 20; both survivors proved to change no port (`formal/run.py`) | the same |
+| scan shift, reset X (own checks) | every chain flushes; no unknown control output | 8 chains, 14,201 flops, longest 2,003, in the order stitched after the tree; no unknown output | 8 chains in the placement's order; the same |
+| hand-off views (own check) | views agree with each other and the routed timing within 2% or 2 ps | pass: input setup differences 0.00 ps as printed, clock-to-output within 3.29 ps (0.5%) at SS, TT and FF | pass: input setup within 0.01 ps, clock-to-output within 3.23 ps (0.5%) |
+| stages repeat | one database at the pinned thread count | r17's placed, tree and scan order databases are byte-identical to r16's; a second run of r16's global routing stage gave the same instances, nets, guides and wires, and another numbering of one master's pin access classes (r17 record) | r15's tree database byte-identical to r13's |
 
 ## Status
 
@@ -130,14 +104,25 @@ Closed:
   margin.
 - One uninterrupted clean `make signoff` (run r15, 460aafb): SIGNOFF PASS
   and own checks PASS, release 1.1.
+- One uninterrupted clean `make signoff` (run r17, e96c70f): SIGNOFF PASS
+  and own checks PASS, and `signoff run --release` on its build
+  not yet ended: release 1.2.
 - Where release 1.1's cells and power went, counted from r15's databases and
   reports (`scripts/cell_counts.py`, `runs/r15_counts.rst`).
-- On main (ce229c6, run r16): scan chains stitched again by clock leaf after
-  the tree (`flow/scan_order.py`, 824 leaf crossings instead of 8,575, same
-  ports, lengths and segments), hold repair with the kit's HB delay cells,
-  and tree balancing with LVT delay cells (1,174 instead of 1,949 SLVT
-  buffers). The scan shift check, the gate-level runs and sign-off's timing
-  pass on r16's final netlist.
+- Release 1.2's recovery of cells and power (ce229c6, first run r16): scan
+  chains stitched again by clock leaf after the tree (`flow/scan_order.py`,
+  824 leaf crossings instead of 8,575, same ports, lengths and segments),
+  hold repair with the kit's HB delay cells, and tree balancing with LVT
+  delay cells (1,174 instead of 1,949 SLVT buffers). The scan shift check,
+  the gate-level runs and sign-off's timing pass on r17's final netlist.
+- Run r16's two misses, fixed in 9319438 and met in r17: a tie cell beside
+  each group of a tie net's loads at the clock tree repair step
+  (`flow/ties.tcl`; r16's one tie-low cell drove 34 pins of four SRAMs and
+  six registers across the block, 401 ps of slew; r17's worst slew pin is
+  227.5 ps, on no tie net), and a skew trim that can slow a tree buffer
+  shared by several leaves (r16 stopped at 32.0 ps; r17 reached 28.0 ps
+  without needing it). The ECO stage's setup margin is 4 ps (r16 ended at
+  +2.07 ps with 2 ps; r17 at +4.17 ps).
 - Sign-off timing: setup and hold in both modes at every corner (r15: hold
   at FF +2.3 ps, setup at SS +7.6 ps; r13c:
   hold at FF +1.0 ps in shift and +2.0 ps in func; r12: -5.6 ps; setup at SS
@@ -172,42 +157,26 @@ Open:
   buffers.
 - Every timing model figure that involves an SRAM rests on its typical-only
   view and is an estimate, as is the SRAM power (integration notes).
-- Hold at FF is met by 2.3 ps. The ECO stage's 4 ps hold margin was 1.7 ps
-  optimistic against sign-off in r15 (3.0 ps in r13c's shift mode), so a
-  change upstream could leave a hold miss that only sign-off sees.
-- The global and detailed routing databases of r15 differ from r13's by a
-  few bytes while every printed figure is equal; the cause was not looked
-  into, and no stage of r16 was run twice to see whether the new flow shows
-  it.
-- Run r16 (ce229c6) is not signed off: six D pins of the scoring lanes'
-  `square_rows_q` registers on the tie-low net `_087513_`, which one TIELOx1
-  in the south-west corner drives to 34 write-data pins of four SRAMs as
-  well, reach 401 ps of slew against 320 ps; repair leaves tie nets alone,
-  and r15's worst slew pin on the same net structure was 6.2% inside the
-  limit. Commit 9319438 gives every group of tie loads a tie cell beside it
-  at the clock tree repair step (`flow/ties.tcl`; five TIELOx1 cells on
-  r16's database); it has not yet been through sign-off.
-- Clock skew in r16: at TT on the ECO stage's extraction the core clock's
-  registers spread over 36.8 ps (r15: 34.7 ps), and the skew trim stopped at
-  32.0 ps, because the earliest registers hang on `clkdelay_530`, a BUFx8
-  that the tree stage put in front of seven registers of one leaf, RVT after
-  the trim's first round, with no buffer above it that feeds it alone. In
-  9319438 the trim slows the nearest shared buffer above such a leaf, one
-  at a time, where that makes no register later than the latest; on r16's
-  routed database it then reached 28.0 ps. Not yet through sign-off.
-- Setup in r16 ended +2.07 ps on the ECO stage's extraction (r15: +7.58 ps),
-  at the stage's 2 ps setup margin, after eight swaps to a faster flavour.
-  9319438 raises that margin to 4 ps.
-- The tree's latest registers (about 294 ps into the tree) sit behind a split
-  buffer and a repeater in solver slice 0's gated multiplier tree, and every
-  other leaf is delayed up to them. That branch was not brought earlier.
+- Hold at FF is met by 5.3 ps in r17, with the ECO stage's 5 ps margin
+  0.24 ps pessimistic against sign-off (r16: 0.47 ps pessimistic; r15, with
+  4 ps, 1.7 ps optimistic), so the difference is not a fixed offset.
+- Two runs of the global routing stage from the same database at the same
+  thread count give databases that differ only in how `pin_access` numbers
+  the access pattern classes of a master (two instances of one cell
+  swapped class numbers 2 and 3, with the same access points; r17 record).
+  Whether detailed routing then gives the same wires was not checked, and
+  no fix was tried.
+- The tree's latest registers (292.8 ps at TT in r17, 7.2 ps inside the
+  insertion target) sit in a solver slice's gated branch, behind a split
+  buffer and a repeater, and every other leaf is delayed up to them. That
+  branch was not brought earlier.
 - Each scoring lane's squaring stage is placed about 180 um west of the rest
   of its lane. A placement region that held the lanes east cut placement's
   repair cells by 932 in a trial, but took the clock tree's latest register
   from 290.5 to 316.5 ps, past the insertion target, so it is not in the
   flow (r16 record).
-- A flat run takes about 4 hours and 40 GB at its peak, so no second flat run
-  can share the machine with one.
+- A flat run takes about 5.5 hours (r16, r17) and 40 GB at its peak, so no
+  second flat run can share the machine with one.
 
 ## Use
 
@@ -225,9 +194,10 @@ It runs the model's unit tests, then `signoff run signoff/kirksville_reg.toml
 --only lock,design,bench,coverage,mutants`, then the mutant proofs
 (`formal/run.py`), then the flow through global placement with its constraint
 checks, `signoff run --early` on the placed database and the floorplan check.
-On a clean clone of e576a07 (the run r15 record) with an empty HOME it
-passed in 18 min 40 s (460aafb: 23 min 9 s, with a flat run and a sign-off
-run sharing the machine); later commits change only records and documents.
+On a clean clone of 9319438 (the flow of release 1.2) with an empty HOME it
+passed in 28 min 51 s, with run r17's placement sharing the machine (e576a07:
+18 min 40 s alone); later commits change only records, documents and the
+pending list, which is empty.
 
 Other targets:
 
