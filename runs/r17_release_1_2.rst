@@ -33,7 +33,7 @@ only where no register then arrives later than the latest before and no
 register clock pin or pin that the buffer drives passes 50 ps of slew.
 
 Setup margin. r16's flavour swaps stopped at +2.1 ps of setup at SS on the
-ECO stage's extraction, exactly their 2 ps margin, and sign-off read
+ECO stage's extraction, at their 2 ps margin, and sign-off read
 +2.07 ps against the release target of +2.0 ps. The margin is 4 ps in
 9319438.
 
@@ -204,7 +204,20 @@ clock-to-output within 3.29 ps, 0.5%).
 Release run
 ===========
 
-``signoff run --release`` on this build had not ended when this record was written.
+``signoff run signoff/kirksville_reg.toml --release -j 12`` ran on r17's
+build in its clone, with its own output folder, after the ``--record`` run
+had written ``runs/signoff.csv`` there (the file committed with this
+record), and beside the own checks for its first quarter hour: 29 min 9 s,
+**SIGNOFF PASS**.
+
+::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS kirksville_reg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of the ``--record`` run passed again, and the record check
+compared the run's figures with ``runs/signoff.csv``. Release 1.2 is tag
+``v1.2`` on the commit that lands this record.
 
 Not done
 ========

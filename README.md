@@ -26,7 +26,8 @@ clean clone of commit e96c70f (empty build folder and HOME, 10 threads,
 that applies, setup and hold in both modes at every corner included. Its own
 checks all pass (**own checks: PASS**), the clock tree skew included (28.0 ps
 against 30). `signoff run --release` on that run's build, with the locked
-limits, testbench and cases beside the clone, had not ended when this was written. This is
+limits, testbench and cases beside the clone, ended **SIGNOFF PASS** (29
+passed, record and lock among them; 29 min 9 s). This is
 **release 1.2** (tag `v1.2`, `doc/release_notes.rst`), the current
 hand-off: release 1.1 with 6,979 fewer placed cells, a quarter of its hold
 cells and 2.8 mW less power, for the same RTL, constraints, testbench,
@@ -106,7 +107,7 @@ Closed:
   and own checks PASS, release 1.1.
 - One uninterrupted clean `make signoff` (run r17, e96c70f): SIGNOFF PASS
   and own checks PASS, and `signoff run --release` on its build
-  not yet ended: release 1.2.
+  ended SIGNOFF PASS (29 passed, record and lock among them): release 1.2.
 - Where release 1.1's cells and power went, counted from r15's databases and
   reports (`scripts/cell_counts.py`, `runs/r15_counts.rst`).
 - Release 1.2's recovery of cells and power (ce229c6, first run r16): scan
