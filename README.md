@@ -97,9 +97,10 @@ Closed:
 - The outline, fixed at the RTL-freeze figures in `flow/floorplan.mk`.
 - The clock tree stage with SRAM branches and SLVT buffers, and the ECO
   stage's skew trim by flavour: sign-off's clock checks pass (r10: 111 ps of
-  clock slew), and in r15 the own check meets skew (28.0 ps; r13: 34.7 ps),
-  slew (53.0 ps) and insertion (291.1 ps). The stage repeats exactly: r15's
-  clock tree database is byte-identical to r13's.
+  clock slew), and in r17 the own check meets skew (28.0 ps; r16: 32.0 ps;
+  r13: 34.7 ps), slew (52.4 ps) and insertion (292.8 ps). The stage repeats
+  exactly: r15's clock tree database is byte-identical to r13's, and r17's
+  tree and scan order databases to r16's.
 - Port buffers at every port, scan ports included, and no slew miss (r11:
   three pins at SS), after the global routing stage's repair with a 30%
   margin.
@@ -124,8 +125,9 @@ Closed:
   shared by several leaves (r16 stopped at 32.0 ps; r17 reached 28.0 ps
   without needing it). The ECO stage's setup margin is 4 ps (r16 ended at
   +2.07 ps with 2 ps; r17 at +4.17 ps).
-- Sign-off timing: setup and hold in both modes at every corner (r15: hold
-  at FF +2.3 ps, setup at SS +7.6 ps; r13c:
+- Sign-off timing: setup and hold in both modes at every corner (r17: hold
+  at FF +5.3 ps, setup at SS +4.2 ps; r15: hold at FF +2.3 ps, setup at SS
+  +7.6 ps; r13c:
   hold at FF +1.0 ps in shift and +2.0 ps in func; r12: -5.6 ps; setup at SS
   +7.6 ps, r12: -0.44 ps), and SIGNOFF PASS in r13c.
 - The ECO stage's flavour swaps (`ECO_REPAIR = flavour`): SLVT, LVT and RVT
@@ -195,10 +197,9 @@ It runs the model's unit tests, then `signoff run signoff/kirksville_reg.toml
 --only lock,design,bench,coverage,mutants`, then the mutant proofs
 (`formal/run.py`), then the flow through global placement with its constraint
 checks, `signoff run --early` on the placed database and the floorplan check.
-On a clean clone of 9319438 (the flow of release 1.2) with an empty HOME it
-passed in 28 min 51 s, with run r17's placement sharing the machine (e576a07:
-18 min 40 s alone); later commits change only records, documents and the
-pending list, which is empty.
+On a clean clone of 2bd2edc (release 1.2, tag `v1.2`) with an empty HOME it
+passed in 18 min 28 s (9319438: 28 min 51 s, with run r17's placement
+sharing the machine); later commits change only documents.
 
 Other targets:
 
