@@ -13,7 +13,7 @@ eco-synth: $(ECO_B)/1_synth.v
 # Locked sources and the patches, in the order they are applied
 ECO_SOURCE_DIRS := rtl model tb tests/cases
 ECO_SOURCES := $(sort $(shell find $(ECO_SOURCE_DIRS) -type f ! -path '*/__pycache__/*' ! -name '*.pyc'))
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch
+ECO_PATCHES := eco/rtl.patch eco/rtl_repairs.patch eco/model.patch eco/tb.patch eco/cases.patch
 
 # Stop on a missing patch, which would otherwise leave its part unpatched
 $(ECO_PATCHES):
