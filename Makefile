@@ -5,7 +5,9 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 export TOP := kirksville_reg
-export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# The design's RTL is release 1.2's locked sources with the patches in eco/,
+# which flow/functional_eco.mk applies to a copy under build/eco/src
+export RTL_FILES := $(patsubst rtl/%,build/eco/src/rtl/%,$(sort $(wildcard rtl/*.sv)))
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_DIR := flow
 # Thread count of every OpenROAD stage. Results repeat only at a fixed count,
@@ -27,7 +29,10 @@ B ?= build/flow
 PYTHON_EXE ?= python3
 OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 PYTHON_ODB := openroad -python -no_splash -threads $(FLOW_THREADS)
-SIGNOFF_CONFIG := signoff/kirksville_reg.toml
+SIGNOFF_CONFIG := signoff/kirksville_reg_eco.toml
+SIGNOFF_DIR := build/signoff/kirksville_reg_eco
+# Release 1.2's own level, whose function checks still run on the locked sources
+RELEASE_CONFIG := signoff/kirksville_reg.toml
 
 include flow/handoff.mk
 include flow/functional_eco.mk
@@ -228,36 +233,31 @@ $(B)/5_1_detours.png: $(B)/5_1_grt.odb flow/detour_map.py
 
 # The project's own checks of the final layout, the clock tree, the frame time
 # on RTL and on the final netlist, scan shift, reset and the hand-off views. Every check runs, and the target fails when any of
-# them failed.
+# them failed. The bench data plusarg puts ",cases=..." into every run name, so
+# the frame check is given the logs by name.
+FRAME_LOGS := test=workload,cases=cases test=list,cases=cases
+
 own-checks: $(B)/6_final.odb
 	@failed=""; \
 	$(PYTHON_ODB) scripts/check_layout.py $(B)/2_floorplan.odb $(B)/6_final.odb || failed="$$failed layout"; \
 	$(PYTHON_ODB) flow/place_slices.py check $(B)/6_final.odb || failed="$$failed slices"; \
-	STAGE_IN=$(B)/6_final.odb SPEF=build/signoff/kirksville_reg/parasitics/TT.spef $(OPENROAD) scripts/check_clock_tree.tcl || failed="$$failed clock_tree"; \
-	python3 scripts/check_frame.py build/signoff/kirksville_reg/bench || failed="$$failed frame"; \
-	python3 scripts/check_frame.py build/signoff/kirksville_reg/gatesim/final || failed="$$failed frame_netlist"; \
+	STAGE_IN=$(B)/6_final.odb SPEF=$(SIGNOFF_DIR)/parasitics/TT.spef $(OPENROAD) scripts/check_clock_tree.tcl || failed="$$failed clock_tree"; \
+	python3 scripts/check_frame.py $(FRAME_LOGS:%=$(SIGNOFF_DIR)/bench/run.%.log) || failed="$$failed frame"; \
+	python3 scripts/check_frame.py $(FRAME_LOGS:%=$(SIGNOFF_DIR)/gatesim/final/run.%.ones.log) || failed="$$failed frame_netlist"; \
 	python3 scripts/scan_shift/scan_shift.py $(B)/6_final.v --work $(B)/scan_shift || failed="$$failed scan_shift"; \
-	python3 scripts/reset_x/reset_x.py --work $(B)/reset_x || failed="$$failed reset_x"; \
+	python3 scripts/reset_x/reset_x.py --rtl $(ECO_SRC)/rtl --work $(B)/reset_x || failed="$$failed reset_x"; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own checks: PASS"
 
 # Every stage from a clean checkout to GDS with the layout picture, the
 # congestion map and the hand-off views, then the sign-off command and the own
-# checks. Both always
-# run; the target fails when either failed. Pass SIGNOFF_ARGS=--record to
-# write the run's figures to runs/signoff.csv.
-signoff: $(B)/6_final.gds $(B)/6_final.png $(B)/5_1_congestion.png handoff eco-signoff-inputs
+# checks. Both always run; the target fails when either failed. Pass
+# SIGNOFF_ARGS=--record to write the run's figures to runs/signoff.csv.
+signoff: $(B)/6_final.gds $(B)/6_final.png $(B)/5_1_congestion.png handoff
 	@status=0; \
-	echo "signoff: release 1.2 and the ECO side by side, logs in build/signoff_*.log"; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > build/signoff_release.log 2>&1 & release=$$!; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) > build/signoff_eco.log 2>&1 & change=$$!; \
-	wait $$release || status=1; \
-	wait $$change || status=1; \
-	tail -40 build/signoff_release.log; \
-	tail -40 build/signoff_eco.log; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
 
 # CI: through global placement with chains stitched, then the constraint checks,
@@ -289,18 +289,18 @@ $(B)/3_place.png: $(B)/3_place.odb flow/layout_picture.py flow/picture_canvas.py
 test-model:
 	python3 -m pytest -q model/tests
 
-# Testbench, coverage and mutants under the sign-off tool
+# Testbench, coverage and mutants of release 1.2's locked sources
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants
 
-# Proofs that the mutants which the bench cannot catch change no port
+# Proofs that the mutants which the bench cannot catch change no port, on
+# release 1.2's locked sources
 check-formal:
 	python3 formal/run.py --out $(B)/../formal
 
 # Everything CI runs
-ci: test-model check-function check-formal ci-flow test-model-eco check-function-eco check-formal-eco eco-early
+ci: test-model check-function check-formal test-model-eco check-function-eco check-formal-eco ci-flow
 
 clean-flow:
 	rm -rf $(B)
 
-include flow/functional_eco_layout.mk

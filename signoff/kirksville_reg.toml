@@ -1,4 +1,7 @@
-# kirksville_reg sign-off
+# kirksville_reg release 1.2 sign-off
+# This commit builds the patched design (signoff/kirksville_reg_eco.toml), so
+# only the function checks of this level run here. Release 1.2's layout is
+# built and signed off at its own commit.
 
 include = "signoff/kirksville_reg.limits.toml"
 design = "design.json"
@@ -57,5 +60,5 @@ reason = "held stable while its request is up, and captured only under the synch
 # Ports that the logic does not read
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
-reason = "registers are word-aligned, so the two low address bits are ignored, and the slave decodes an access in its setup phase, so the access phase is never waited for"
+names = ["apb_penable"]
+reason = "the slave decodes an access in its setup phase, so the access phase is never waited for"
