@@ -75,14 +75,12 @@ accepted.
 
 ``s_axis_tready`` is low at these times:
 
-- From the beat that ends a frame until the last beat of that frame's result
-  has been accepted.
+- From the beat that ends a frame until one cycle after the last beat of that
+  frame's result has been accepted.
 - During matching, while the query staging registers are full. About four
   query beats are taken per matching pass.
-- Between frames, for a few cycles while a configuration transfer completes
-  (see `Configuration`_).
-- While the core domain is in reset, and after a core reset until the core
-  holds a full copy of the configuration.
+- While the core domain is in reset, and, outside a frame, from a core or APB
+  reset until the core holds a full copy of the configuration.
 
 Loader rules
 ------------
@@ -110,7 +108,8 @@ beats and descriptors are not counted in M or Q.
    descriptor beat. ERR_ORDER is set and the beat is dropped.
 7. The beat is the descriptor of the 513th or a later map entry, or of the 257th
    or a later query. ERR_OVERFLOW is set and the descriptor is dropped. Its
-   position beat is dropped too, without a further error.
+   position beat is dropped too, without a further error. A position is still
+   expected, so rule 3 applies to any other beat.
 8. The beat is a descriptor with ``s_axis_tlast``. ERR_TLAST is set, the
    descriptor is dropped and the frame ends. ERR_TLAST is also set when rule 6
    or 7 has already dropped the descriptor.
@@ -142,9 +141,9 @@ bits                      field
 Beat 1
 ------
 
-========== ============================================================
+========== ===================================================================================
 bits       field
-========== ============================================================
+========== ===================================================================================
 13:0       t_x, signed 14-bit, 0.5 mm
 27:14      t_y
 41:28      t_z
@@ -152,14 +151,14 @@ bits       field
 58:51      index of the best hypothesis
 67:59      C, the number of accepted correspondences (0 to 256)
 72         MODEL_FOUND
-73         LIST, the list follows
+73         LIST, the snapshot's LIST_ENABLE (the list follows when it is 1 and C is above 0)
 74         ERR_ORDER
 75         ERR_OVERFLOW
 76         ERR_TLAST
 77         ERR_SOF
 78         ERR_RESYNC
 87:79      D, the number of degenerate hypotheses (0 to 256)
-========== ============================================================
+========== ===================================================================================
 
 D counts the hypotheses of the frame, out of its budget H, that the solver
 flags as degenerate because their triplet repeats an index or is collinear on
@@ -235,11 +234,13 @@ Access timing and errors
 ------------------------
 
 ``apb_prdata`` and ``apb_pslverr`` are registered in the setup phase, and
-``apb_pready`` comes from a register. A read, and a write to ID, STATUS,
-IRQ_ENABLE or an unmapped address, completes in its first access cycle with no
-wait state. A write to CONTROL, SEED, THRESHOLD or BUDGET waits until the core
-holds the written value (see `Configuration`_). The number of wait states
-depends on the phase of the two clocks and is not fixed.
+``apb_pready`` comes from a register. A write takes effect at the edge that
+ends its setup phase. A read, and a write to ID, STATUS, IRQ_ENABLE or an
+unmapped address, completes in its first access cycle with no wait state. A
+write to CONTROL, SEED, THRESHOLD or BUDGET waits until the core
+holds the written value (see `Configuration`_). The wait depends on the phase
+of the two clocks and is not fixed. It is at most 16 ``apb_pclk`` cycles plus
+12 ``core_clk`` cycles.
 
 An address other than the seven above, including one with ``apb_paddr[1:0]``
 not 0, is unmapped. A read of it returns 0 with ``apb_pslverr`` = 1, and a write
@@ -252,9 +253,10 @@ Configuration
 CONTROL, SEED, THRESHOLD and BUDGET are held in the APB domain and copied into
 the core as one word (LIST_ENABLE, SEED, THRESHOLD, BUDGET), so the core never
 holds part of a write. A write to one of them completes only when the core
-holds the written value. While the core domain is in reset the write completes
-at once, and the core pulls a full copy of the configuration when its reset
-ends.
+holds the written value. From three ``apb_pclk`` cycles after the core's
+internal reset is asserted until its release has reached the APB side, a
+configuration write completes with no wait state, and one that is waiting then
+completes. The core pulls a full copy of the configuration when its reset ends.
 
 The core copies its configuration into a snapshot when it accepts a frame's
 start-marked first beat, and the frame uses only that snapshot. As a result:
@@ -268,6 +270,10 @@ start-marked first beat, and the frame uses only that snapshot. As a result:
   hold the new value up to about four ``apb_pclk`` cycles before the write
   completes.
 
+For a beat kept by loader rule 4 the snapshot is taken when the beat is
+handled, once the earlier result has left and the core holds a configuration
+copy.
+
 You can therefore write the configuration at any time. To make sure that a
 frame uses a value, let the write complete before you send the frame.
 
@@ -276,10 +282,11 @@ Events
 
 When the last beat of a frame's result has been accepted, the core sends an
 event (DONE and the frame's ERR flags) to the APB side, which ORs it into
-STATUS a few ``apb_pclk`` cycles later. DONE is never set before the result
-has left. If a frame ends while the previous frame's event is still in flight,
-the two events are merged, so DONE is set once and the flags are ORed. You
-cannot count frames by DONE.
+STATUS within two ``core_clk`` cycles plus four ``apb_pclk`` cycles, when no
+earlier event is in flight. DONE is never set before the result has left. If a
+frame ends while the previous frame's event is still in flight, the two events
+are merged, so DONE is set once and the flags are ORed. You cannot count frames
+by DONE.
 
 Special cases
 =============
@@ -343,8 +350,9 @@ Requests that meet
        still presented when the reset ends is then completed against the reset
        registers.
    * - A core reset and a configuration write
-     - The write completes at once, and the value reaches the core in the full
-       copy that it pulls after its reset.
+     - The write completes with no wait state once the APB side sees the reset
+       (see `Configuration`_), and the value reaches the core in the full copy
+       that it pulls after its reset.
    * - Either reset and an event in flight
      - The event may be lost. Whether it reaches STATUS is not specified.
 
@@ -360,7 +368,9 @@ handled normally and then lost with the frame that a core reset aborts. While a
 domain is in reset, its control outputs are 0 (``s_axis_tready``,
 ``m_axis_tvalid`` and ``m_axis_tlast`` for the core, ``apb_pready``,
 ``apb_pslverr`` and ``irq`` for APB), and ``m_axis_tdata`` and ``apb_prdata``
-carry no meaning. Each clock must run while its reset is asserted.
+carry no meaning. Each clock must run while its reset is asserted. Either
+clock may stop outside its reset. Transfers between the domains then wait for
+it, and nothing is lost.
 
 Minimum length
 --------------
@@ -373,7 +383,8 @@ reset                      ``core_clk`` cycles       ``apb_pclk`` cycles
 both together              at least 48 for each      at least 4 for each
 ========================== ========================= =========================
 
-Both conditions hold together, with both clocks running. At the nominal clocks
+Both conditions hold together, with both clocks running. The two clocks may
+have any ratio, each at or below its rated frequency. At the nominal clocks
 48 ``core_clk`` cycles (42.6 ns) are the longer. The length is chosen so that
 both sides of every crossing are idle before either reset ends. When both
 resets are asserted they can start and end in any order.
@@ -384,14 +395,16 @@ Core reset alone
 - The frame in progress is aborted. It produces no result and no event, and
   STATUS does not change. A result being sent stops where it is, without
   ``m_axis_tlast``, and the next result starts with beat 0. The D of that next
-  result counts only the hypotheses of its frame.
+  result counts only the hypotheses of its frame. A beat kept by loader rule 4
+  is lost with the reset.
 - After the reset no frame is open, so the loader discards beats until a
   start-marked one, and that frame reports ERR_RESYNC if any beat was
-  discarded.
+  discarded. A beat discarded before the reset sets no flag after it.
 - ``s_axis_tready`` rises only after the core has pulled a full copy of the
   configuration from the APB registers.
 - The APB registers keep their values and the APB slave keeps working. A
-  configuration write completes at once, and ``irq`` follows STATUS as usual.
+  configuration write completes as given under `Configuration`_, and ``irq``
+  follows STATUS as usual.
   An event still in flight may be lost.
 
 APB reset alone
@@ -403,9 +416,9 @@ APB reset alone
   result is sent, but its event may be lost while the core sees the APB domain
   in reset.
 - The core drops its configuration copy and pulls a new one from the reset
-  registers when the APB reset ends. Until it has the copy it accepts no
-  frame's first beat, so the next frame uses the reset values or values
-  written after the reset.
+  registers when the APB reset ends. Until it has the copy it starts no
+  frame, not even from a beat kept by loader rule 4, so the next frame uses
+  the reset values or values written after the reset.
 
 Both resets together
 --------------------
@@ -419,5 +432,6 @@ First access after a reset
 
 An access presented in the first cycle after a raw reset is released is held,
 not lost. An APB access completes once the APB domain is out of reset. An input
-beat is accepted once the core is out of reset and holds a configuration copy.
+beat is accepted once the core is out of reset and, outside a frame, holds a
+configuration copy.
 No reset sets a STATUS or interrupt bit.

@@ -191,10 +191,11 @@ Degenerate triplets
 A triplet is degenerate when ``tri_repeat`` is set, or when its query points
 or its map points are collinear. Points P0, P1, P2 are collinear when every
 component of the cross product (P0 - P2) x (P1 - P2) lies in -1024 to 1023,
-so that each projected area is below 512 square units (128 square
-millimetres). Identical points have a zero cross product. The product is
-exact, because each edge component fits 13 bits. The solver still produces R
-and t for a degenerate triplet, and the scoring lane ignores them.
+so that each projected area is at most 512 square units in magnitude (128
+square millimetres). P0, P1 and P2 are the points of draws 3h, 3h+1 and 3h+2.
+Identical points have a zero cross product. The product is exact, because each
+edge component fits 13 bits. The solver still produces R and t for a
+degenerate triplet, and the scoring lane ignores them.
 
 Cycle table
 ===========
@@ -353,9 +354,10 @@ One R LSB is 1/1024. Thin triangles lose accuracy because the second singular
 value of H is the square of that ratio times the first, and it then occupies
 only a few bits of the 20-bit word. Such a triplet is also poorly determined
 by its own rounded points, so you should not expect a good hypothesis from it.
-Exact quarter turns about an axis come out within 1 LSB
-(``test_exact_rotations_are_recovered``), and mirrored triplets give a proper
-rotation within 1 LSB of Kabsch (``test_reflection_gives_a_proper_rotation``).
+Exact quarter turns about an axis come out within 1 LSB at a shape ratio of
+0.5 or more, and within 2 LSB from 0.3 (``test_exact_rotations_are_recovered``).
+Mirrored triplets give a proper rotation within 1 LSB of Kabsch
+(``test_reflection_gives_a_proper_rotation``).
 
 Verification
 ============

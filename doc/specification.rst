@@ -42,16 +42,17 @@ Frame time
 
 The frame time is measured from the first input beat accepted to the last
 output beat accepted. For Q queries, M map entries, C accepted correspondences,
-H hypotheses and L scoring lanes it is::
+H hypotheses and L scoring lanes it is at most::
 
     2M + ceil(Q/2)*max(M, 4) + (3L + 240) + ceil(H/L)*(3L + max(C, 242)) + 40
 
 plus C cycles when the list is sent, because each listed correspondence takes
-one store read. The terms are the map load, the matching passes, the fetch and
-solve of the first group, the scoring passes, and the pipeline fill and drain
-with the two result beats. A pass is never shorter than four cycles because the
-next two queries arrive as four input beats. The solver is hidden behind
-scoring whenever C is at least 242.
+one store read. With H = 0 the first group's term is not spent. The terms are
+the map load, the matching passes, the fetch and solve of the first group, the
+scoring passes, and the pipeline fill and drain with the two result beats. A
+pass is never shorter than four cycles because the next two queries arrive as
+four input beats. The solver is hidden behind scoring whenever C is at least
+242.
 
 The reference workload is Q = 256, M = 128, every query accepted (C = 256),
 H = 128 and L = 2.
