@@ -1,4 +1,7 @@
 # Layout of the functional ECO on release 1.2's final database
+# The Makefile does not include this file, since the design is now laid out
+# by a full run of the patched sources. It and its scripts run at commit
+# 504597a, where release 1.2 is rebuilt first.
 
 EB := build/eco/flow
 EB_REPORTS := $(EB)/reports

@@ -81,4 +81,4 @@ pin-table: $(B)/6_final.odb scripts/pin_table.py
 # hold and builds nothing.
 integration-tables:
 	$(if $(RUN),,$(error name the run of $(B), for example RUN=r11))
-	python3 scripts/integration_tables.py $(B) $(B)/../signoff/$(TOP) doc/integration.rst --run $(RUN)
+	python3 scripts/integration_tables.py $(B) $(B)/../signoff/$(notdir $(SIGNOFF_DIR)) doc/integration.rst --run $(RUN)

@@ -13,7 +13,7 @@ import odb
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from rst_table import table  # noqa: E402
 
-LIMITS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "kirksville_reg.limits.toml")
+LIMITS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "kirksville_reg_eco.limits.toml")
 STAGES = ("3_place", "4_cts", "5_1_grt", "5_2_route", "5_3_eco", "6_final")
 COUNTED = ("3_place", "4_cts", "5_1_grt", "6_final")
 TREES = ("4_cts", "6_final")
@@ -118,7 +118,7 @@ def counts(values):
 # Check every input, then read the databases
 build = sys.argv[1] if len(sys.argv) == 2 else stop("give the build folder")
 flow = os.path.join(build, "flow")
-signoff = os.path.join(build, "signoff", "kirksville_reg")
+signoff = os.path.join(build, "signoff", "kirksville_reg_eco")
 databases = {stage: need(flow, f"{stage}.odb") for stage in STAGES}
 log_path, stat_path = need(flow, "5_3_eco.log"), need(flow, "reports", "synth_stat.txt")
 report_path, power_path = need(signoff, "report.json"), need(signoff, "power", "instances.tsv")

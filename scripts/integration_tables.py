@@ -443,7 +443,7 @@ def end_marker(title):
 def main():
     parser = argparse.ArgumentParser(description="Write the clock, port timing, scan and view check figures of the integration notes")
     parser.add_argument("flow", help="the run's flow folder (build/flow)")
-    parser.add_argument("signoff", help="the run's sign-off folder (build/signoff/kirksville_reg)")
+    parser.add_argument("signoff", help="the run's sign-off folder (build/signoff/kirksville_reg_eco)")
     parser.add_argument("document")
     parser.add_argument("--run", required=True)
     args = parser.parse_args()

@@ -251,21 +251,21 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's unit tests, then `signoff run signoff/kirksville_reg.toml
---only lock,design,bench,coverage,mutants`, then the mutant proofs
-(`formal/run.py`), then the flow through global placement with its constraint
-checks, `signoff run --early` on the placed database and the floorplan check.
-Then, for the ECO level, it patches the sources, runs `signoff run
-signoff/kirksville_reg_eco.toml --only lock,design,bench,coverage,mutants`
-on the patched copy, synthesizes it and runs `--early` on that netlist. On a
-clean clone of c77024d with an empty HOME, `.ci/run` passed in 24 min 7 s;
-later commits change records, documents and the ECO's route stage, which CI does not run.
+It first runs release 1.2's locked sources through the model's unit tests,
+`signoff run signoff/kirksville_reg.toml --only
+lock,design,bench,coverage,mutants` and the mutant proofs
+(`formal/run.py`). It then patches the sources (`make eco-source`) and runs
+the same three on the patched copy, with `signoff/kirksville_reg_eco.toml`.
+Last, it runs the flow of the patched design through global placement with
+its constraint checks, `signoff run --early` on the placed database and the
+floorplan check. The CI figures are given under Status.
 
 Other targets:
 
 | target | does |
 |---|---|
-| `make synth` | synthesis (`SCORING_LANES=1`, `2` or `3`) |
+| `make eco-source` | the patched copy of the sources under `build/eco/src`: release 1.2's locked RTL, model, testbench and cases with the patches in `eco/` |
+| `make synth` | synthesis of the patched RTL (`SCORING_LANES=1`, `2` or `3`) |
 | `make floorplan` | fixed outline, macros, keep-out, pins, taps, scan flops, power grid |
 | `make place` | bit slices seated, global placement, scan stitching with port buffers, bit slices again, repair, detailed placement |
 | `make cts`, `grt`, `route` | clock tree (tree and balancing, scan chains stitched again by clock leaf, setup and hold repair), global routing with repair, detailed routing |
@@ -277,15 +277,19 @@ Other targets:
 | `make check-views` | the check of the hand-off views against each other and the final database |
 | `make pin-table RUN=`, `integration-tables RUN=` | the integration notes' pin tables, and their clock, port timing and scan tables, from a run's files |
 | `make own-checks` | the project's own checks of the final layout |
-| `make check-formal` | the mutant proofs |
-| `make signoff` | every stage of release 1.2 and of the ECO to GDS with the pictures and the hand-off views, then `signoff run` of both levels side by side and both levels' own checks |
-| `make eco-source`, `eco-synth` | the patched copy of the sources under `build/eco/src`, and its synthesis |
-| `make eco-layout`, `eco-gds` | the ECO's layout stages on release 1.2's final database, to `build/eco/flow/7_final.odb` and its GDS |
-| `make check-function-eco`, `eco-early` | the ECO level's testbench, coverage and mutants, and its early sign-off run on the synthesized netlist |
-| `make handoff-eco`, `check-views-eco`, `own-checks-eco` | the ECO's hand-off views under `build/eco/flow/handoff/`, their check, and the own checks of the ECO's layout |
-| `bash tb/run_bench.sh` | the testbench's twelve runs in Verilator, without the sign-off tool |
+| `make check-function`, `check-formal`, `test-model` | release 1.2's level on the locked sources: testbench, coverage and mutants, mutant proofs, model tests |
+| `make check-function-eco`, `check-formal-eco`, `test-model-eco` | the same on the patched copy |
+| `make signoff` | every stage to GDS with the pictures and the hand-off views, then `signoff run signoff/kirksville_reg_eco.toml` and the own checks |
+| `bash tb/run_bench.sh` | release 1.2's testbench in Verilator, without the sign-off tool |
 | `python3 model/gen_cases.py` | regenerate `tests/cases/` from the model |
 | `openroad -python -no_splash -threads 2 scripts/cell_counts.py build` | count a build's added cells, hold cells, clock tree cells and power by group (as in `runs/r15_counts.rst`) |
+
+`flow/functional_eco_layout.mk` and the scripts that only it calls
+(`flow/eco_cones.py`, `flow/eco_place.py`, `flow/eco_scan.py`,
+`flow/change_nets.py`, `flow/change_repair.tcl`, `flow/change_route.tcl`,
+`flow/change_picture.py`) lay out a functional change as an ECO on release
+1.2's final database. The design no longer needs them, so they are outside
+the build and CI. They run at commit 504597a (`runs/r17e_eco_trial.rst`).
 
 The design is one flat level with no hardened partition, so the sign-off
 command's timing of the final layout is already flat timing, and the project
@@ -294,10 +298,9 @@ has no flat-timing script of its own.
 Each stage writes its database under `build/flow/` and is redone only when the
 content of its inputs changes. Every OpenROAD stage runs on 10 threads
 (`FLOW_THREADS` in the Makefile), because results repeat only at a fixed
-thread count and detailed routing peaks at 39 GB on 10 threads. Pass
-`SIGNOFF_ARGS="--record -j 6"` to `make signoff` to have the sign-off command
-write `runs/signoff.csv` (the copy in `runs/` is run r17's); the two levels'
-runs share the machine, so each takes half of the jobs. `ECO_REPAIR=off`
-keeps the ECO stage to timing the routed database, `flavour` (the default)
-lets it swap cell flavours without new routing, and `full` adds delay
-buffers and sizing with a new route of the changed nets.
+thread count and detailed routing peaks near 40 GB on 10 threads. Pass
+`SIGNOFF_ARGS="--record -j 12"` to `make signoff` to have the sign-off command
+write `runs/signoff.csv`. `ECO_REPAIR=off` keeps the ECO stage to timing the
+routed database, `flavour` (the default) lets it swap cell flavours without
+new routing, and `full` adds delay buffers and sizing with a new route of the
+changed nets.
