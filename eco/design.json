@@ -80,10 +80,10 @@
       "+test=errors +cases=build/eco/src/tests/cases",
       "+test=backpressure +seed=1 +cases=build/eco/src/tests/cases",
       "+test=backpressure +seed=2 +cases=build/eco/src/tests/cases",
-      "+test=reset_stream +cases=build/eco/src/tests/cases",
+      "+test=reset_stream,apb_reset_stream,kept_beat_reset +cases=build/eco/src/tests/cases",
       "+test=reset_cdc +cases=build/eco/src/tests/cases",
       "+test=reset_min +seed=3 +cases=build/eco/src/tests/cases",
-      "+test=apb +cases=build/eco/src/tests/cases"
+      "+test=apb,apb_misaligned +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,7 +11,7 @@ eco-source: $(ECO_BUILD)/src.log
 # Locked sources and the patches, in the order they are applied
 ECO_SOURCE_DIRS := rtl model tb tests/cases
 ECO_SOURCES := $(sort $(shell find $(ECO_SOURCE_DIRS) -type f ! -path '*/__pycache__/*' ! -name '*.pyc'))
-ECO_PATCHES := eco/rtl.patch eco/rtl_repairs.patch eco/model.patch eco/tb.patch eco/cases.patch
+ECO_PATCHES := eco/rtl.patch eco/rtl_repairs.patch eco/model.patch eco/tb.patch eco/tb_repairs.patch eco/cases.patch
 
 # Stop on a missing patch, which would otherwise leave its part unpatched
 $(ECO_PATCHES):
@@ -22,8 +22,9 @@ $(ECO_BUILD)/src.stamp: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(ECO_SOURCE_DIRS))
 
 # Copy the sources and patch them. Fuzz is off because every patch is written
-# against release 1.2's locked files, so a hunk that only fits with fuzz means
-# that the patch and its base disagree. Git's binary patches need git apply.
+# against the files as the patches before it leave them, so a hunk that only
+# fits with fuzz means that the patch and its base disagree. Git's binary
+# patches need git apply.
 $(ECO_BUILD)/src.log: $(ECO_BUILD)/src.stamp
 	@echo "eco: copying $(words $(ECO_SOURCES)) files of $(ECO_SOURCE_DIRS) to $(ECO_SRC)"
 	@rm -rf $@ $(ECO_SRC)
@@ -37,7 +38,7 @@ $(ECO_BUILD)/src.log: $(ECO_BUILD)/src.stamp
 	        (cd $(ECO_SRC) && GIT_CEILING_DIRECTORIES=$$(cd .. && pwd -P) git apply --verbose $(CURDIR)/$$patch); \
 	    else \
 	        patch -d $(ECO_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -i $(CURDIR)/$$patch; \
-	    fi 2>&1 | tee -a $@.new || { echo "eco: $$patch does not apply to release 1.2's sources" >&2; exit 1; }; \
+	    fi 2>&1 | tee -a $@.new || { echo "eco: $$patch does not apply" >&2; exit 1; }; \
 	done
 	@mv $@.new $@
 
