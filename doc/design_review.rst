@@ -11,8 +11,12 @@ that changed the architecture and were reviewed in the same way. Rows E1 to E6
 come from the review of release 1.3's change, the degenerate-hypothesis count
 in result beat 1, and of its plan as an ECO on release 1.2's final database.
 That review worked the count through H = 0 and 256, C below 3, SEED = 0, one to
-three lanes and back-to-back frames without finding a fault, so every row
-below concerns the ECO's mechanics and budgets.
+three lanes and back-to-back frames without finding a fault, so those rows
+concern the ECO's mechanics and budgets. Release 1.3 is laid out by a full run
+of the patched sources instead (run r19), so rows E1, E4, E5 and E6 name what
+covers them in that run, and the ECO trial on release 1.2's database is
+recorded in ``runs/r17e_eco_trial.rst``. Rows P1 to P3 are faults at release
+1.2's ports, found after its release and mended in release 1.3.
 
 The testbench runs named below are those of the top-level testbench. The
 placement run is the flow through global placement with its placed timing and
@@ -219,8 +223,9 @@ congestion, and the sign-off run is ``make signoff`` on the routed layout.
      - Byte identity is required up to the clock tree repair database, and from
        global routing on r17's printed figures and identical dumps in name
        order. The ECO's frozen start is the final database of the same run.
-     - the release 1.3 run's record, which compares its stage databases and
-       dumps with r17's
+     - run r18's record (part 1 rebuilt release 1.2 with databases
+       byte-identical to r17's through the clock tree repair and equal dumps
+       after it)
    * - E2
      - serious
      - Chain 7 is the APB clock's chain (184 flops), and chains 0 to 6 hold 2,002
@@ -230,8 +235,9 @@ congestion, and the sign-off run is ``make signoff`` on the routed layout.
        is corrupted.
      - New core flops go only into the core clock's chains 0 to 6, and the scan
        table's lengths and inversions are brought up to date.
-     - scan shift simulation through all eight chains of the ECO's final
-       netlist, and the scan chain table of the ECO's hand-off views
+     - scan shift simulation through all eight chains of run r19's final
+       netlist, whose flow stitches each clock's flops into its own chains,
+       and the scan chain table of its hand-off views
    * - E3
      - serious
      - No existing clock gate can hold a count that loads for each hypothesis
@@ -255,7 +261,7 @@ congestion, and the sign-off run is ``make signoff`` on the routed layout.
      - One detailed route. Delay cells and buffers go in before it, on the
        global routing estimate with a margin, and only flavour swaps repair
        timing after it. The stage's bound is 2 hours.
-     - the release 1.3 run's stage times
+     - trial r17e's stage times. A full run has no such stage.
    * - E5
      - serious
      - Upsizing a start cell that abuts its neighbour makes detailed placement
@@ -263,16 +269,40 @@ congestion, and the sign-off run is ``make signoff`` on the routed layout.
        an overlap.
      - A start cell is resized only where the larger cell fits in its own place
        (a flavour swap always does), and elsewhere a new cell does the work.
-     - sign-off's frozen placement item and its placement check on the ECO's
-       layout
+     - trial r17e (no start cell moved). A full run has no start cells.
    * - E6
      - minor
      - Without ``logic`` among the kept items nothing checks that the unchanged
        part still equals release 1.2. A skew trim after the ECO would change
        tree cells and fail the frozen clock tree item. CI would run no mutants
        or coverage on the changed RTL.
-     - ``logic`` is kept, with only the changed cones listed as exceptions. A
-       trim's cells are listed with their reason if one is needed. CI runs the
-       ECO level's testbench, coverage and mutants, and the early sign-off run
-       on its synthesized netlist.
-     - sign-off's frozen and equivalence checks on the ECO's layout, and CI
+     - CI runs the patched level's testbench, coverage and mutants, and the
+       early sign-off run on its placed design. In a full run the final
+       netlist is proved equal to the patched RTL's synthesized netlist.
+     - CI, and sign-off's equiv and rtl checks in run r19
+   * - P1
+     - serious
+     - An APB address with ``apb_paddr[1:0]`` not 0 acted as its aligned
+       register. A read of 0x001 returned the ID with ``apb_pslverr`` 0, and a
+       write to 0x00B changed SEED. The unread-input allow for the two bits
+       had hidden it from sign-off's structure check.
+     - An address with ``apb_paddr[1:0]`` not 0 is unmapped, and the two bits
+       left the allow.
+     - apb_misaligned (each register at offsets 1 to 3), sign-off's structure
+       check
+   * - P2
+     - serious
+     - During an APB reset ``s_axis_tready`` stayed low for a running frame,
+       because the input port waited for the configuration copy at every
+       beat. A frame's second half waited out the whole reset.
+     - The port waits for the copy only outside a frame.
+     - apb_reset_stream (the second half through a 5,000-cycle APB reset)
+   * - P3
+     - serious
+     - A beat kept by loader rule 4 started its frame on the configuration
+       from before an APB reset, because the loader started a frame without
+       looking at the copy, and the kept beat had passed the port's wait
+       before the reset.
+     - The loader starts a frame only while the core holds a copy.
+     - kept_beat_reset (the earlier result released inside and after an APB
+       reset, and configuration written while it is held)
