@@ -84,7 +84,13 @@ puts "global_route: $count SRAM inputs under $::env(GRT_SRAM_HOLD_MARGIN) ps of 
 # and rerouting (run r11: +5.0 ps reported, -8.1 ps after the reroute, and
 # -8.2 ps at sign-off's fast corner). Repair again on the rerouted estimate
 # until hold meets its target or the rounds run out.
+# A global routing estimate keeps the nets that edits outside a repair have
+# marked invalid (detailed placement, the SRAM delay cells), and repair_timing
+# then stops on EST-0104 (run r19, round 1). A placement estimate clears
+# them, and the global routing estimate then replaces every routed net's
+# parasitics.
 for {set round 1} {$round <= $::env(GRT_HOLD_ROUNDS)} {incr round} {
+    estimate_parasitics -placement
     estimate_parasitics -global_routing
     set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
     puts [format "global_route: hold round %d, worst hold %.2f ps (target %s ps)" \
