@@ -11,7 +11,8 @@ of ``make signoff`` was complete (GDS, layout picture, congestion map and
 hand-off views) and release 1.2's sign-off run had just started, to free the
 machine's memory for the ECO's route trial on r17's database (r17e record).
 Part 2, the ECO's stages and both levels' sign-off from the kept build folder
-at a later commit, has not run.
+at a later commit, has not run, and will not: release 1.3 is laid out by a
+full run of the patched sources, run r19.
 
 ========================= =============== ================================================
 stage                     done at (UTC)   against r17

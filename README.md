@@ -31,41 +31,33 @@ and its record is `runs/r17_release_1_2.rst`.
 
 ## Release 1.3, in progress
 
-Release 1.3 adds D, the number of degenerate hypotheses of the frame, to
-result beat 1 (bits 87:79), and moves the ID register's version to 0x02
-(interface, Beat 1 and Registers). It is the block's first functional change
-after design freeze, so it is made as an ECO on release 1.2's final
-database, and release 1.2 is its frozen start:
+Release 1.3 is release 1.2 with one functional change and three port
+repairs:
 
-- Release 1.2's RTL, constraints, testbench, cases and flow scripts are
-  unchanged, so `make` still rebuilds release 1.2.
-- The change stands as patches in `eco/` (RTL, model, testbench and cases),
-  which `make eco-source` applies to a copy under `build/eco/src`, and
-  `make eco-synth` synthesizes that copy with release 1.2's script and
-  settings.
-- The ECO's layout stages (`flow/functional_eco_layout.mk`) find the cones
-  that changed by function (`flow/eco_cones.py`), copy them into release
-  1.2's final database and sweep the dead gates, place the new cells beside
-  their loads and drivers with every start cell locked
-  (`flow/eco_place.py`), stitch the new flops into the core clock's chains
-  only (`flow/eco_scan.py`), repair the change on the global routing
-  estimate (`flow/change_repair.tcl`), route it in one detailed route
-  (`flow/change_route.tcl`), repair timing on the extracted wires by release
-  1.2's flavour swaps, and write the final database and GDS under
-  `build/eco/flow/`.
-- Its sign-off configuration is `signoff/kirksville_reg_eco.toml`, with the
-  locked limits of release 1.2 and a `[frozen]` table whose start is release
-  1.2's final database of the same run.
+- Result beat 1, bits 87:79, carries D, the number of degenerate hypotheses
+  of the frame, and the ID register's version is 0x02 (interface, Beat 1 and
+  Registers).
+- An APB address with `apb_paddr[1:0]` not 0 is unmapped, as the interface
+  says (a read returns 0 and a write is ignored, both with `apb_pslverr`).
+- During an APB reset a running frame's beats are accepted, and only a next
+  frame's first beat waits for the core's configuration copy.
+- A beat kept by loader rule 4 starts its frame only once the core holds a
+  configuration copy, so a frame after an APB reset runs on the reset values
+  or on values written after the reset.
 
-Status of release 1.3, which is **not signed off**:
+Release 1.2's RTL, constraints, testbench and cases are locked, so the
+changes stand as patches in `eco/` (RTL, model, testbench and cases), which
+`make eco-source` applies to a copy under `build/eco/src`. The design is laid
+out by a full run of that copy with the flow scripts of release 1.2 and its
+sign-off configuration is `signoff/kirksville_reg_eco.toml`, with the
+locked limits of release 1.2. Release 1.2 stays buildable from its commit,
+2bd2edc.
 
 | item | state |
 |---|---|
-| specification, model, RTL, testbench and cases | written; the ECO level's bench passes 12 of 12 runs, coverage 99.5% of lines and 99.2% of branches, mutants 30 of 30 and 18 of 20 (the two survivors of release 1.2, proved again on the patched RTL) |
-| ECO netlist | 92,754 cells from release 1.2's synthesis script; against release 1.2's netlist 8,280 cone ends are restructured with equal function and 9 changed, with 11 new registers |
-| clean run r18 | part 1 (commit 056c0ac) rebuilt release 1.2 through its hand-off views: databases byte-identical to r17's through the clock tree repair, and from global routing on the same content in name order, with identical final DEF and netlist (runs/r18_release_1_3.rst); it was stopped at the start of release 1.2's sign-off run, and part 2 (the ECO stages and both levels' sign-off) has not run |
-| ECO stages on r17's database (trial r17e, not a clean run) | cone copy, placement and scan stitching pass their own checks (99 cells added, 34 swept, no start cell moved, 11 new flops in core chains 5 and 6); the repair on the global routing estimate meets the change's margins (setup +184.9 ps, hold +15.4 ps with 5 delay cells); the one detailed route stopped on DRT-1231 in two trials, from the clock tree's double-spacing rules on routed nets, which the router marked across the die; with the rules taken off those nets it **routed clean** in 29 min 28 s at 10 threads, and release 1.2's flavour swaps then left setup +4.43 ps and hold +5.13 ps on extracted wires, after a skew trim that slowed 35 clock tree cells (runs/r17e_eco_trial.rst); final database and sign-off not yet run on it |
-| sign-off of the ECO, release run, hand-off views and integration notes of release 1.3 | not run |
+| specification, model, RTL, testbench and cases | written; the patched level's bench passes 12 of 12 runs (16 of 16 items), coverage 99.5% of lines and 99.2% of branches, mutants 30 of 30 and 18 of 20 (the two survivors of release 1.2, proved again on the patched RTL); the tests of the three repairs fail on the design without them |
+| clean run r19 | in progress (`runs/r19_release_1_3.rst`): 92,822 cells after synthesis; placed setup +13.8 ps; after the clock tree setup +10.7 ps and hold +3.9 ps; after global routing and repair setup -19.4 ps (11 endpoints in solver slice 1) and hold +8.1 ps, no overflow |
+| sign-off, release run, hand-off views and integration notes of release 1.3 | not run |
 
 ## Targets and results
 
@@ -174,22 +166,20 @@ Closed:
 - Hand-off views (`make handoff`) and their own check (`make check-views`).
 - `make signoff`, which rebuilds every stage from a clean checkout and runs
   the sign-off command and the own checks.
+- CI: `bash .ci/run` on a clean clone of 5bd06a8 with an empty HOME and
+  CI=true passed in 23 min 30 s (both levels' function checks and proofs,
+  and the patched design through global placement with its early sign-off
+  run). The later commits change documents, records and the global routing
+  stage, which CI does not run. `signoff/pending` is empty.
 
 Open:
 
-- Release 1.3 is not signed off. On r17's database (trial r17e) its stages
-  reach a clean detailed route once the route stage takes the clock tree's
-  double-spacing rules off the routed nets (two earlier trials stopped on
-  DRT-1231); the flavour swaps, final database, GDS, hand-off views,
-  sign-off and release run are still to come, and part 2 of run r18 has not
-  run. The frozen exceptions of
-  `signoff/kirksville_reg_eco.toml` come from the trial's cone copy and have
-  not met sign-off's frozen check.
-- CI's early run of the ECO level stands on a `tool:` row of
-  `signoff/pending`: on the synthesized netlist it fails the two scan input
-  exceptions as matching no path, although `signoff help early` says that is
-  not judged while the chains are unstitched. The same constraints pass on
-  release 1.2's stitched placement, which CI also runs early.
+- Release 1.3 is not signed off: run r19 is in progress (table above).
+- Laid out as an ECO on release 1.2's final database (trial r17e, on r17's
+  database), the degenerate count routed clean once the route stage took
+  the clock tree's double-spacing rules off the routed nets (two earlier
+  trials stopped on DRT-1231). Release 1.3 does not use that path, and its
+  final database, sign-off and frozen exceptions were never run.
 - The degenerate count's clear on a core reset cannot be seen at the ports,
   because the clear at the end of matching always comes first; no test
   catches its removal.
