@@ -9,8 +9,9 @@ names the release.
 ======== ======== ====== ======================================================
 release  commit   run    state
 ======== ======== ====== ======================================================
-1.3      (open)   r18    functional ECO on release 1.2: the degenerate-hypothesis
-                         count in result beat 1 and ID version 0x02; in progress
+1.3      (open)   r19    release 1.2 with the degenerate-hypothesis count in
+                         result beat 1, ID version 0x02 and three port repairs;
+                         in progress
 1.2      2bd2edc  r17    signed off, the current hand-off and the ECO's start
 1.1      e576a07  r15    signed off
 1.0      78cfcfe  r11    first hand-off, not signed off
@@ -19,27 +20,30 @@ release  commit   run    state
 Release 1.3, in progress
 ========================
 
-Release 1.3 is the block's first functional change after design freeze, made
-as an ECO on release 1.2's final database. Release 1.2's RTL, constraints,
-testbench and flow stay as they are, so ``make`` still rebuilds release 1.2,
-and the change stands as patches in ``eco/`` that ``make`` applies to a copy
-under ``build/eco/src``. The ECO's stages copy the cones that changed into
-release 1.2's final database (``flow/eco_cones.py``, ``flow/eco_place.py``,
-``flow/eco_scan.py``), repair them on the global routing estimate
-(``flow/change_repair.tcl``), route them in one detailed route
-(``flow/change_route.tcl``), and repair timing on the extracted wires by
-release 1.2's flavour swaps (``flow/eco.tcl``). The sign-off configuration
-is ``signoff/kirksville_reg_eco.toml``. No run has yet built the ECO's final
-layout, so release 1.3 is not signed off and release 1.2 stays the hand-off.
+Release 1.3 is release 1.2 with these changes, specified in the interface
+document and the specification:
 
-On run r17's final database (trial r17e) the cone copy, the placement, the
-scan stitching and the repair met their own checks and margins, and the one
-detailed route routed clean once the clock tree's double-spacing rules were
-taken off the routed nets (two trials with them stopped on DRT-1231). Run
-r18, the clean run of release 1.3, has rebuilt release 1.2 with r17's
-databases (its part 1); its part 2, the ECO and both levels' sign-off, has
-not run. The records are ``runs/r17e_eco_trial.rst`` and
-``runs/r18_release_1_3.rst``.
+- Result beat 1, bits 87:79, carries D, the number of degenerate hypotheses
+  of the frame (0 to 256). The ID register's version is 0x02.
+- An APB address with ``apb_paddr[1:0]`` not 0 is unmapped. In release 1.2
+  it acted as its aligned register.
+- During an APB reset a running frame's beats are accepted. In release 1.2
+  ``s_axis_tready`` stayed low for the whole reset.
+- A beat kept by loader rule 4 starts its frame only once the core holds a
+  configuration copy. In release 1.2 such a frame could start on the
+  configuration from before an APB reset.
+
+Release 1.2's RTL, constraints, testbench and cases stay as they are, and
+the changes stand as patches in ``eco/`` that ``make`` applies to a copy
+under ``build/eco/src``. The design is laid out by a full run of that copy
+with release 1.2's flow, and signed off with ``signoff/kirksville_reg_eco.toml``.
+The ports, clocks, modes, constraints, outline and pins are release 1.2's.
+Run r19 (``runs/r19_release_1_3.rst``) is its clean run and has not ended,
+so release 1.3 is not signed off and release 1.2 stays the hand-off.
+
+The change was first laid out as an ECO on release 1.2's final database
+(trial r17e, ``runs/r17e_eco_trial.rst``). Its scripts stay in the tree,
+outside the build, and run at commit 504597a.
 
 Release 1.2
 ===========
