@@ -208,11 +208,29 @@ $(B)/5_3_eco.odb: $(B)/5_3_eco.stamp
 	$(call openroad_stage,flow/eco.tcl,$(B)/5_2_route.odb,$@,$(B)/5_3_eco.log)
 	@grep "^eco:\|^worst slack\|^tns" $(B)/5_3_eco.log
 
+# Hold from the input ports in each mode's own constraints, one corner a
+# session: func and shift, each at SS then FF
+PORT_SESSIONS := func_SS func_FF shift_SS shift_FF
+$(B)/5_4_ports.stamp: $(B)/5_3_eco.odb flow/eco_ports.tcl flow/eco_flavour.tcl flow/eco.mk constraints/func.sdc constraints/shift.sdc $(ROUTE_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_SETTINGS) $(PORT_SESSIONS))
+$(B)/5_4_ports.odb: $(B)/5_4_ports.stamp
+	@echo "flow: 5_4_ports.odb"
+	@in=$(B)/5_3_eco.odb; \
+	for session in $(PORT_SESSIONS); do \
+	    out=$(B)/5_4_ports_$$session.odb; log=$(B)/5_4_ports_$$session.log; \
+	    PORT_MODE=$${session%_*} PORT_CORNER=$${session#*_} PORT_SPEF=$(B)/5_3_eco_final.spef \
+	    STAGE_IN=$$in STAGE_OUT=$$out STAGE_REPORTS=$(B)/reports \
+	        stdbuf -oL -eL $(OPENROAD) flow/eco_ports.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep "^eco_ports:" $$log; \
+	    in=$$out; \
+	done; \
+	mv $$in $@
+
 # Final database, DEF and netlist, and the GDS
-$(B)/6_final.stamp: $(B)/5_3_eco.odb flow/final.tcl flow/eco_flavour.tcl flow/eco.mk $(ROUTE_COMMON) FORCE
+$(B)/6_final.stamp: $(B)/5_4_ports.odb flow/final.tcl flow/eco_flavour.tcl flow/eco.mk $(ROUTE_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(FLOW_SETTINGS))
 $(B)/6_final.odb: $(B)/6_final.stamp
-	$(call openroad_stage,flow/final.tcl,$(B)/5_3_eco.odb,$@,$(B)/6_final.log)
+	$(call openroad_stage,flow/final.tcl,$(B)/5_4_ports.odb,$@,$(B)/6_final.log)
 
 $(B)/6_final.gds: $(B)/6_final.odb flow/stream_gds.py
 	$(PYTHON_EXE) flow/stream_gds.py $(B)/6_final.def $@ > $(B)/6_final_gds.log 2>&1 || { tail -20 $(B)/6_final_gds.log; exit 1; }
