@@ -254,9 +254,10 @@ CONTROL, SEED, THRESHOLD and BUDGET are held in the APB domain and copied into
 the core as one word (LIST_ENABLE, SEED, THRESHOLD, BUDGET), so the core never
 holds part of a write. A write to one of them completes only when the core
 holds the written value. From three ``apb_pclk`` cycles after the core's
-internal reset is asserted until its release has reached the APB side, a
-configuration write completes with no wait state, and one that is waiting then
-completes. The core pulls a full copy of the configuration when its reset ends.
+internal reset is asserted, or after the APB domain's internal reset is
+released if that is later, until the core's release has reached the APB side,
+a configuration write completes with no wait state, and one that is waiting
+then completes. The core pulls a full copy of the configuration when its reset ends.
 
 The core copies its configuration into a snapshot when it accepts a frame's
 start-marked first beat, and the frame uses only that snapshot. As a result:
