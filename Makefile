@@ -209,19 +209,26 @@ $(B)/5_3_eco.odb: $(B)/5_3_eco.stamp
 	@grep "^eco:\|^worst slack\|^tns" $(B)/5_3_eco.log
 
 # Hold from the input ports in each mode's own constraints, one corner a
-# session: func and shift, each at SS then FF
-PORT_SESSIONS := func_SS func_FF shift_SS shift_FF
+# session: each mode at SS, which writes the setup slack of the cells, then at
+# FF, which slows a cell only where it keeps the setup guard at SS too; a last
+# session at SS in func mode times the result
+PORT_SESSIONS := func_SS func_FF shift_SS shift_FF func_SS
 $(B)/5_4_ports.stamp: $(B)/5_3_eco.odb flow/eco_ports.tcl flow/eco_flavour.tcl flow/eco.mk constraints/func.sdc constraints/shift.sdc $(ROUTE_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(FLOW_SETTINGS) $(PORT_SESSIONS))
 $(B)/5_4_ports.odb: $(B)/5_4_ports.stamp
 	@echo "flow: 5_4_ports.odb"
-	@in=$(B)/5_3_eco.odb; \
+	@in=$(B)/5_3_eco.odb; n=0; \
 	for session in $(PORT_SESSIONS); do \
-	    out=$(B)/5_4_ports_$$session.odb; log=$(B)/5_4_ports_$$session.log; \
-	    PORT_MODE=$${session%_*} PORT_CORNER=$${session#*_} PORT_SPEF=$(B)/5_3_eco_final.spef \
+	    n=$$((n + 1)); mode=$${session%_*}; corner=$${session#*_}; \
+	    out=$(B)/5_4_ports_$$n.odb; log=$(B)/5_4_ports_$$n\_$$session.log; \
+	    table=$(B)/reports/5_4_ports_setup_$$mode.txt; \
+	    if [ $$corner = SS ]; then setup_in=; setup_out=$$table; else setup_in=$$table; setup_out=; fi; \
+	    PORT_MODE=$$mode PORT_CORNER=$$corner PORT_SPEF=$(B)/5_3_eco_final.spef \
+	    PORT_SETUP_IN=$$setup_in PORT_SETUP_OUT=$$setup_out \
 	    STAGE_IN=$$in STAGE_OUT=$$out STAGE_REPORTS=$(B)/reports \
 	        stdbuf -oL -eL $(OPENROAD) flow/eco_ports.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	    grep "^eco_ports:" $$log; \
+	    grep "^eco_ports:" $$log | grep -v " to [A-Za-z0-9]*_ASAP7_75t_[A-Z]*$$"; \
+	    if [ $$in != $(B)/5_3_eco.odb ]; then rm -f $$in; fi; \
 	    in=$$out; \
 	done; \
 	mv $$in $@

@@ -75,6 +75,33 @@ set mode "$::env(PORT_MODE) $corner"
 set margin $::env(ECO_HOLD_MARGIN)
 set guard $::env(ECO_FLAVOUR_SETUP_GUARD)
 
+# A cell is slowed only where its output keeps the setup guard in this
+# session and, when PORT_SETUP_IN names the table that the slow corner's
+# session of the same mode wrote, at the slow corner too: a fast corner's
+# session alone would slow cells on paths whose setup binds at SS.
+set slow_setup {}
+if {[info exists ::env(PORT_SETUP_IN)] && $::env(PORT_SETUP_IN) ne ""} {
+    set table [open $::env(PORT_SETUP_IN)]
+    foreach line [split [read $table] \n] {
+        if {$line eq "" || [string match "#*" $line]} continue
+        if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+            error "eco_ports: $::env(PORT_SETUP_IN): not a pin and a slack: '$line'"
+        }
+        dict set slow_setup {*}$line
+    }
+    close $table
+    if {![dict size $slow_setup]} {
+        error "eco_ports: $::env(PORT_SETUP_IN) lists no pin"
+    }
+}
+proc keeps_setup {pin} {
+    global guard slow_setup
+    if {[get_property $pin slack_max] <= $guard} { return 0 }
+    if {![dict size $slow_setup]} { return 1 }
+    set name [get_full_name $pin]
+    return [expr {[dict exists $slow_setup $name] && [dict get $slow_setup $name] > $guard}]
+}
+
 proc report_ports {mode label} {
     set slack "none"
     foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 1] {
@@ -114,7 +141,7 @@ for {set round 1} {$round <= $::env(ECO_FLAVOUR_ROUNDS)} {incr round} {
                 if {$delay > $best_delay && ![dict exists $picks [get_full_name $cell]]
                         && [flavour_twin [$inst getMaster] 1] ne "NULL"
                         && ![regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]
-                        && [get_property $pin slack_max] > $guard} {
+                        && [keeps_setup $pin]} {
                     set best [list $cell $inst]
                     set best_delay $delay
                 }
@@ -140,5 +167,23 @@ for {set round 1} {$round <= $::env(ECO_FLAVOUR_ROUNDS)} {incr round} {
     incr swaps [dict size $picks]
 }
 report_ports $mode "after $swaps swaps"
+
+# The setup slack of every logic cell's output, for the fast corner's session
+if {[info exists ::env(PORT_SETUP_OUT)] && $::env(PORT_SETUP_OUT) ne ""} {
+    set table [open $::env(PORT_SETUP_OUT) w]
+    puts $table "# Setup slack (ps) at each logic cell's output in $mode, written by flow/eco_ports.tcl"
+    set count 0
+    foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+        set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+        if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]
+                || [flavour_twin $master 1] eq "NULL"} continue
+        set slack [get_property $pin slack_max]
+        if {$slack eq "INF"} continue
+        puts $table "[get_full_name $pin] $slack"
+        incr count
+    }
+    close $table
+    puts "eco_ports: $mode, setup slack of $count cell outputs written"
+}
 
 write_db $::env(STAGE_OUT)
