@@ -57,7 +57,7 @@ define odb_stage
 	$(PYTHON_ODB) $(1) $(2) $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 endef
 
-.PHONY: FORCE synth floorplan place cts grt route eco final gds handoff signoff own-checks ci-flow clean-flow ci test-model check-function check-formal picture picture-placed congestion detours
+.PHONY: FORCE synth floorplan place cts grt route eco ports final gds handoff signoff own-checks ci-flow clean-flow ci test-model check-function check-formal picture picture-placed congestion detours
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -66,6 +66,7 @@ cts: $(B)/4_cts.odb
 grt: $(B)/5_1_grt.odb
 route: $(B)/5_2_route.odb
 eco: $(B)/5_3_eco.odb
+ports: $(B)/5_4_ports.odb
 final: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 

@@ -56,7 +56,8 @@ locked limits of release 1.2. Release 1.2 stays buildable from its commit,
 | item | state |
 |---|---|
 | specification, model, RTL, testbench and cases | written; the patched level's bench passes 12 of 12 runs (16 of 16 items), coverage 99.5% of lines and 99.2% of branches, mutants 30 of 30 and 18 of 20 (the two survivors of release 1.2, proved again on the patched RTL); the tests of the three repairs fail on the design without them |
-| clean run r19 | in progress (`runs/r19_release_1_3.rst`): 92,822 cells after synthesis; placed setup +13.8 ps; after the clock tree setup +10.7 ps and hold +3.9 ps; after global routing and repair setup -19.4 ps (11 endpoints in solver slice 1) and hold +8.1 ps, no overflow |
+| clean run r19 | ended in three parts in one clean clone (`runs/r19_release_1_3.rst`): part 2's sign-off failed on one shift-mode hold path from `scan_in[0]` (-3.31 ps at SS); part 3 at 777c16c, with the port hold stage after the ECO, ended SIGNOFF PASS with every own check passing: setup +4.98 ps, hold +5.00 ps, 64.59 mW |
+| clean run r20 | one uninterrupted `make signoff` in a clean clone of ed3da41, in progress |
 | sign-off, release run, hand-off views and integration notes of release 1.3 | not run |
 
 ## Targets and results
@@ -174,7 +175,7 @@ Closed:
 
 Open:
 
-- Release 1.3 is not signed off: run r19 is in progress (table above).
+- Release 1.3 is not released: run r19 signed it off in three parts, and run r20, in one part, is in progress (table above).
 - Laid out as an ECO on release 1.2's final database (trial r17e, on r17's
   database), the degenerate count routed clean once the route stage took
   the clock tree's double-spacing rules off the routed nets (two earlier
@@ -259,7 +260,7 @@ Other targets:
 | `make floorplan` | fixed outline, macros, keep-out, pins, taps, scan flops, power grid |
 | `make place` | bit slices seated, global placement, scan stitching with port buffers, bit slices again, repair, detailed placement |
 | `make cts`, `grt`, `route` | clock tree (tree and balancing, scan chains stitched again by clock leaf, setup and hold repair), global routing with repair, detailed routing |
-| `make eco`, `final`, `gds` | timing ECO on the routed database's extracted wires, final database with DEF and netlist, GDS |
+| `make eco`, `ports`, `final`, `gds` | timing ECO on the routed database's extracted wires; hold from the input ports timed as sign-off times it (each mode's own constraints, one corner a session) and met by flavour swaps; final database with DEF and netlist, GDS |
 | `make picture`, `picture-placed` | the layout picture by unit, of the final or the placed design |
 | `make congestion` | the congestion map at global routing, from the router's usage per grid cell |
 | `make detours` | the map of nets that global routing takes far around their pins |
