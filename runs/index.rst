@@ -91,6 +91,16 @@ r18  056c0ac clock tree           +10.6    0        +3.8      not run  not run
 r18  056c0ac routing repair       -1.2     -3.1     +4.5      0        not run 102,452
 r18  056c0ac detailed routing                                          0
 r18  056c0ac after ECO swaps      +4.2     0        +5.0               0
+r19  5d0c28b detailed placement   +13.8    0        -17.0     not run  not run 96,303
+r19  5d0c28b clock tree           +10.7    0        +3.9      not run  not run
+r19  71f3789 global routing       -38.2    -2,082   -2.9      0        not run
+r19  71f3789 routing repair       -19.4    -66.5    +8.1      0        not run
+r19  71f3789 detailed routing                                          0
+r19  71f3789 routed, SPEF read    -3.1     -5.1     -0.1               0
+r19  71f3789 after ECO swaps      +5.0     0        +5.0               0
+r19  71f3789 sign-off             +5.0     0        +0.6               0       102,586
+r19  777c16c after port hold      +5.0     0        +5.0               0
+r19  777c16c sign-off             +5.0     0        +5.0               0       102,586
 r17e trial   ECO repair, change   +184.9            +15.4     0        not run +104
 r17e trial   ECO detailed route                                        389
 r17e trial   ECO route, rules off                                      0
@@ -104,7 +114,9 @@ Records: `r01 <r01_lane_count.rst>`__, `r02 <r02_first_placement.rst>`__,
 `r12 <r12_global_route_hold.rst>`__, `r13 <r13_flavour_eco.rst>`__,
 `r15 <r15_clock_trim.rst>`__ (with r13t),
 `r15 counts <r15_counts.rst>`__, `r16 <r16_hold_and_tree.rst>`__,
-`r17 <r17_release_1_2.rst>`__ (release 1.2).
+`r17 <r17_release_1_2.rst>`__ (release 1.2),
+`r18 <r18_release_1_3.rst>`__, `r17e <r17e_eco_trial.rst>`__,
+`r19 <r19_release_1_3.rst>`__ (release 1.3).
 
 From r07 on, global routing rows give timing on the routes before repair. The
 r07 repair row is the state when that run was stopped, during hold repair.
@@ -170,4 +182,11 @@ routing estimate, and its cell count the cells added against release 1.2;
 its detailed route stopped on DRT-1231 with 389 violations after two
 iterations, and routed clean with the clock tree's rules off its routed
 nets (r17e record).
+
+Run r19 is release 1.3's clean run, in three parts in one clean clone
+(5d0c28b, 71f3789, 777c16c), with the patched sources. Its part 2 sign-off
+row gives hold at FF; that sign-off failed on hold in shift mode at SS
+(-3.3 ps from ``scan_in[0]``), which the port hold stage of part 3 mended.
+Part 3 ended SIGNOFF PASS with every own check passing, and
+``signoff run --release`` on its build ended SIGNOFF PASS.
 

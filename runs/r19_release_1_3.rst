@@ -181,6 +181,41 @@ passed, the hand-off views' check among them. Figures from
 64.587 mW, cell area 15,456 um2, wire length 664,700 um, 58,848 timed
 endpoints, bench frame 33,686 cycles.
 
+``signoff run signoff/kirksville_reg_eco.toml --release -j 4`` on part 3's
+build, with the locked limits, testbench and cases beside the clone, ran
+from 16:12 to 17:02 and ended **SIGNOFF PASS** (29 passed, record and lock
+among them; frozen, antenna, rebuilt, levels and faults not applicable),
+with the same figures.
+
+Sign-off against release 1.2
+============================
+
+From the sign-off reports of part 3's release run and of run r17 (cells
+after synthesis as sign-off counts them, SLVT share from the own layout
+check):
+
+============================ ===================== =====================
+figure                       r19 (release 1.3)     r17 (release 1.2)
+============================ ===================== =====================
+setup, func SS / TT / FF     +5.0 / +169.1 /       +4.2 / +142.4 /
+                             +232.7 ps             +199.7 ps
+setup, shift SS              +621.7 ps             +564.6 ps
+hold, FF (func and shift)    +5.0 ps               +5.3 ps
+hold, TT, func / shift       +11.7 / +6.6 ps       +9.7 ps
+hold, SS, func / shift       +21.1 / +5.5 ps       +16.3 / +8.1 ps
+power at SS, workload run    64.59 mW (leakage     64.91 mW (3.1 mW,
+                             3.0 mW, clock tree    7.1 mW)
+                             6.8 mW)
+cell area                    15,456 um2            15,413 um2
+wire length                  664,698 um            667,470 um
+cells after synthesis        92,814                93,148
+cells in the final layout    102,586               102,452
+SLVT share                   4.22%                 5.79%
+core_clk skew, sign-off      33.1 ps               33.1 ps
+IR drop, VDD / VSS           1.00% / 0.97%         1.00% / 0.98%
+frame, reference workload    33,686 cycles         33,686 cycles
+============================ ===================== =====================
+
 Pictures
 ========
 
