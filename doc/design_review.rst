@@ -13,8 +13,8 @@ in result beat 1, and of its plan as an ECO on release 1.2's final database.
 That review worked the count through H = 0 and 256, C below 3, SEED = 0, one to
 three lanes and back-to-back frames without finding a fault, so those rows
 concern the ECO's mechanics and budgets. Release 1.3 is laid out by a full run
-of the patched sources instead (run r19), so rows E1, E4, E5 and E6 name what
-covers them in that run, and the ECO trial on release 1.2's database is
+of the patched sources instead (runs r19 and r20, with equal figures), so
+rows E1, E4, E5 and E6 name what covers them in those runs, and the ECO trial on release 1.2's database is
 recorded in ``runs/r17e_eco_trial.rst``. Rows P1 to P3 are faults at release
 1.2's ports, found after its release and mended in release 1.3.
 
@@ -235,7 +235,7 @@ congestion, and the sign-off run is ``make signoff`` on the routed layout.
        is corrupted.
      - New core flops go only into the core clock's chains 0 to 6, and the scan
        table's lengths and inversions are brought up to date.
-     - scan shift simulation through all eight chains of run r19's final
+     - scan shift simulation through all eight chains of run r20's final
        netlist, whose flow stitches each clock's flops into its own chains,
        and the scan chain table of its hand-off views
    * - E3
@@ -279,7 +279,7 @@ congestion, and the sign-off run is ``make signoff`` on the routed layout.
      - CI runs the patched level's testbench, coverage and mutants, and the
        early sign-off run on its placed design. In a full run the final
        netlist is proved equal to the patched RTL's synthesized netlist.
-     - CI, and sign-off's equiv and rtl checks in run r19
+     - CI, and sign-off's equiv and rtl checks in runs r19 and r20
    * - P1
      - serious
      - An APB address with ``apb_paddr[1:0]`` not 0 acted as its aligned

@@ -9,16 +9,16 @@ names the release.
 ======== ======== ====== ======================================================
 release  commit   run    state
 ======== ======== ====== ======================================================
-1.3      (open)   r19    release 1.2 with the degenerate-hypothesis count in
+1.3      (next)   r20    release 1.2 with the degenerate-hypothesis count in
                          result beat 1, ID version 0x02 and three port repairs;
-                         in progress
-1.2      2bd2edc  r17    signed off, the current hand-off and the ECO's start
+                         signed off, the current hand-off
+1.2      2bd2edc  r17    signed off
 1.1      e576a07  r15    signed off
 1.0      78cfcfe  r11    first hand-off, not signed off
 ======== ======== ====== ======================================================
 
-Release 1.3, in progress
-========================
+Release 1.3
+===========
 
 Release 1.3 is release 1.2 with these changes, specified in the interface
 document and the specification:
@@ -36,10 +36,86 @@ document and the specification:
 Release 1.2's RTL, constraints, testbench and cases stay as they are, and
 the changes stand as patches in ``eco/`` that ``make`` applies to a copy
 under ``build/eco/src``. The design is laid out by a full run of that copy
-with release 1.2's flow, and signed off with ``signoff/kirksville_reg_eco.toml``.
-The ports, clocks, modes, constraints, outline and pins are release 1.2's.
-Run r19 (``runs/r19_release_1_3.rst``) is its clean run and has not ended,
-so release 1.3 is not signed off and release 1.2 stays the hand-off.
+with release 1.2's flow and one new stage, and signed off with
+``signoff/kirksville_reg_eco.toml``. The ports, clocks, modes, constraints,
+outline and pins are release 1.2's.
+
+Its layout and views come from run r20, ``make signoff`` in a clean clone of
+commit ed3da41 with an empty build folder and HOME, in one uninterrupted run
+of 3 h 11 min on 10 threads. Sign-off ended **SIGNOFF PASS** (28 checks
+passed; frozen, antenna, rebuilt, levels, faults and record not applicable),
+and every own check passed. ``signoff run --release`` on that run's build,
+with the locked limits, testbench and cases beside the clone, ended
+**SIGNOFF PASS** (29 checks passed, record and lock among them; frozen,
+antenna, rebuilt, levels and faults not applicable). The views are built by
+``make signoff`` under ``build/flow/handoff/`` as listed for release 1.0;
+the integration notes give run r20's figures. The record is
+``runs/r20_release_1_3.rst``. Run r19 (``runs/r19_release_1_3.rst``) gave
+the same figures in three parts, the last at 777c16c, and its record holds
+the comparison with release 1.2.
+
+Measured in run r20
+-------------------
+
+================================ ==================================== ==========================
+figure                           release 1.3 (r20)                    release 1.2 (r17)
+================================ ==================================== ==========================
+die                              253.80 x 170.64 um (43,308 um2)      the same
+cells                            92,814 after synthesis, 102,586      93,148, 102,452
+                                 placed
+hold cells of every stage        2,489 placed, 58 slowed at the ECO   2,211 placed, 76 slowed
+                                 and 64 at the port hold stage
+setup, worst                     +5.0 ps (func, SS)                   +4.2 ps
+hold, worst                      +5.0 ps (func and shift, FF)         +5.3 ps
+reference frame                  33,686 cycles (RTL and final         the same
+                                 netlist)
+clock latency at SS              363.5 ps (sign-off), skew 33.1 ps    365 ps, 33.1 ps
+clock skew at TT (own check)     28.0 ps against 30 ps                28.0 ps
+power at SS, workload            64.6 mW (SRAMs 38.3 mW, an           64.9 mW
+                                 estimate; clock tree 6.8 mW)
+SLVT share                       4.22%                                5.79%
+IR drop                          1.00%                                1.00%
+DRC, LVS                         0 violations, pass                   the same
+================================ ==================================== ==========================
+
+Changes since release 1.2
+-------------------------
+
+- The four changes above, in the RTL, the model, the testbench and the
+  cases, as patches in ``eco/``; the bench has three new tests
+  (``apb_misaligned``, ``apb_reset_stream``, ``kept_beat_reset``) that fail
+  on release 1.2's RTL.
+- A port hold stage after the ECO (``flow/eco_ports.tcl``) times hold from
+  the input ports with each mode's own constraints after the extracted
+  wires, one corner a session, and with the test enable left free so that
+  the clock passes the clock gates in shift mode as sign-off clocks them.
+  It slows the largest stage of each port path under 5 ps by one flavour,
+  keeping 20 ps of setup at the session's corner and at SS. In release 1.3
+  it took func hold at FF from +0.59 to +5.00 ps and shift hold at SS from
+  -3.31 to +5.47 ps.
+- The global routing stage makes a placement estimate before each hold
+  round's global routing estimate, so that repair_timing no longer stops on
+  EST-0104.
+- The scan chains keep their ports; chains 0 to 6 hold 2,004 flops each
+  (2,002 or 2,003 in release 1.2) and chain 7 holds 184, so no chain of
+  ``core_clk`` inverts its input. The hand-off views have the same ports.
+- The two low APB address bits leave the sign-off allow for unread inputs,
+  since the interface makes a misaligned address unmapped.
+
+Open items
+----------
+
+- The Liberty models and the power figures that involve an SRAM rest on its
+  typical-only view and are estimates. The models carry no OCV derate and no
+  clock uncertainty.
+- Antenna rules are absent from the kit, so no antenna check judges the
+  layout.
+- The degenerate count's clear on a core reset cannot be seen at the ports,
+  because the clear at the end of matching always comes first; no test
+  catches its removal.
+- Two runs of the same inputs give global routing, routed and ECO databases
+  that differ in bytes, with the same printed figures, netlist, LEF and
+  timing models (r20 record).
 
 The change was first laid out as an ECO on release 1.2's final database
 (trial r17e, ``runs/r17e_eco_trial.rst``). Its scripts stay in the tree,

@@ -101,6 +101,15 @@ r19  71f3789 after ECO swaps      +5.0     0        +5.0               0
 r19  71f3789 sign-off             +5.0     0        +0.6               0       102,586
 r19  777c16c after port hold      +5.0     0        +5.0               0
 r19  777c16c sign-off             +5.0     0        +5.0               0       102,586
+r20  ed3da41 detailed placement   +13.8    0        -17.0     not run  not run 96,303
+r20  ed3da41 clock tree           +10.7    0        +3.9      not run  not run
+r20  ed3da41 global routing       -38.2    -2,082   -2.9      0        not run
+r20  ed3da41 routing repair       -19.4    -66.5    +8.1      0        not run
+r20  ed3da41 detailed routing                                          0
+r20  ed3da41 routed, SPEF read    -3.1     -5.1     -0.1               0
+r20  ed3da41 after ECO swaps      +5.0     0        +5.0               0
+r20  ed3da41 after port hold      +5.0     0        +5.0               0
+r20  ed3da41 sign-off             +5.0     0        +5.0               0       102,586
 r17e trial   ECO repair, change   +184.9            +15.4     0        not run +104
 r17e trial   ECO detailed route                                        389
 r17e trial   ECO route, rules off                                      0
@@ -116,7 +125,8 @@ Records: `r01 <r01_lane_count.rst>`__, `r02 <r02_first_placement.rst>`__,
 `r15 counts <r15_counts.rst>`__, `r16 <r16_hold_and_tree.rst>`__,
 `r17 <r17_release_1_2.rst>`__ (release 1.2),
 `r18 <r18_release_1_3.rst>`__, `r17e <r17e_eco_trial.rst>`__,
-`r19 <r19_release_1_3.rst>`__ (release 1.3).
+`r19 <r19_release_1_3.rst>`__, `r20 <r20_release_1_3.rst>`__ (release 1.3),
+`r20 counts <r20_counts.rst>`__.
 
 From r07 on, global routing rows give timing on the routes before repair. The
 r07 repair row is the state when that run was stopped, during hold repair.
@@ -190,3 +200,6 @@ row gives hold at FF; that sign-off failed on hold in shift mode at SS
 Part 3 ended SIGNOFF PASS with every own check passing, and
 ``signoff run --release`` on its build ended SIGNOFF PASS.
 
+Run r20 ran every stage in one part in a clean clone of ed3da41 and printed
+r19's figures at every stage: release 1.3, SIGNOFF PASS with every own check
+passing, and ``signoff run --release`` on its build passed.

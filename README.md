@@ -11,25 +11,28 @@ correspondence list when enabled, leave on a 128-bit AXI4-Stream. Software
 programs it over APB. The block is one flat ASAP7 hard macro, `kirksville_reg`,
 clocked at 1.125 GHz, with eight SRAMs and two scoring lanes.
 
-![Final layout of run r17 by unit](runs/r17_final.png)
+![Final layout of release 1.3 by unit](runs/r19_final.png)
 
-The picture is the final layout of run r17 without fill, tap and decap cells,
+The picture is the final layout of release 1.3 (runs r19 and r20 drew the
+same picture) without fill, tap and decap cells,
 drawn by `make picture`: each unit in its own colour, the descriptor SRAMs in
 two pairs along the north with the matcher lanes in their 30 um channels, the
 position SRAMs north-east, the correspondence SRAMs south-east, the solver
 slices across the middle and south, and the keep-out west of centre. Cells
 that synthesis named by number take the unit of the cells on their nets.
 
-Release 1.2 is the current signed-off hand-off: run r17, one uninterrupted
+Release 1.3 is the current signed-off hand-off: run r20, one uninterrupted
 `make signoff SIGNOFF_ARGS="--record -j 12"` in a clean clone of commit
-e96c70f (empty build folder and HOME, 10 threads, 5 h 33 min), ended
+ed3da41 (empty build folder and HOME, 10 threads, 3 h 11 min), ended
 **SIGNOFF PASS** with every own check passing, and `signoff run --release`
 on its build, with the locked limits, testbench and cases beside the clone,
-ended **SIGNOFF PASS** (29 passed, record and lock among them). Its release
-commit is 2bd2edc (`doc/release_notes.rst` lists every release by commit),
-and its record is `runs/r17_release_1_2.rst`.
+ended **SIGNOFF PASS** (29 passed, record and lock among them). Its record
+is `runs/r20_release_1_3.rst`; run r19 (`runs/r19_release_1_3.rst`) gave
+the same figures in three parts and holds the comparison with release 1.2.
+`doc/release_notes.rst` lists every release by commit. Release 1.2 (run
+r17, `runs/r17_release_1_2.rst`) stays buildable from its commit, 2bd2edc.
 
-## Release 1.3, in progress
+## Release 1.3
 
 Release 1.3 is release 1.2 with one functional change and three port
 repairs:
@@ -50,54 +53,57 @@ changes stand as patches in `eco/` (RTL, model, testbench and cases), which
 `make eco-source` applies to a copy under `build/eco/src`. The design is laid
 out by a full run of that copy with the flow scripts of release 1.2 and its
 sign-off configuration is `signoff/kirksville_reg_eco.toml`, with the
-locked limits of release 1.2. Release 1.2 stays buildable from its commit,
-2bd2edc.
+locked limits of release 1.2. A stage after the ECO, new in release 1.3,
+times hold from the input ports as sign-off times it and meets it by
+flavour swaps (`flow/eco_ports.tcl`).
 
 | item | state |
 |---|---|
 | specification, model, RTL, testbench and cases | written; the patched level's bench passes 12 of 12 runs (16 of 16 items), coverage 99.5% of lines and 99.2% of branches, mutants 30 of 30 and 18 of 20 (the two survivors of release 1.2, proved again on the patched RTL); the tests of the three repairs fail on the design without them |
-| clean run r19 | ended in three parts in one clean clone (`runs/r19_release_1_3.rst`): part 2's sign-off failed on one shift-mode hold path from `scan_in[0]` (-3.31 ps at SS); part 3 at 777c16c, with the port hold stage after the ECO, ended SIGNOFF PASS with every own check passing: setup +4.98 ps, hold +5.00 ps, 64.59 mW |
-| clean run r20 | one uninterrupted `make signoff` in a clean clone of ed3da41, in progress |
-| sign-off, release run, hand-off views and integration notes of release 1.3 | not run |
+| clean run r19 | three parts in one clean clone (`runs/r19_release_1_3.rst`): part 2's sign-off failed on one shift-mode hold path from `scan_in[0]` (-3.31 ps at SS) and passed func hold at FF by only +0.6 ps; part 3 at 777c16c, with the port hold stage, ended SIGNOFF PASS with every own check passing, and `signoff run --release` passed |
+| clean run r20 | one uninterrupted run at ed3da41 (`runs/r20_release_1_3.rst`): SIGNOFF PASS, own checks PASS, `signoff run --release` PASS; every figure equal to r19's part 3 |
+| hand-off views and integration notes | views built by run r20 under `build/flow/handoff/`; `doc/integration.rst` gives run r20's figures |
 
 ## Targets and results
 
 Runs are described in `runs/`. Both columns are clean runs in one part, from
-the log of the stage or the check named: release 1.2 is run r17 at commit
-e96c70f, and release 1.1 is run r15 at commit 460aafb. The release 1.2
-targets are those of its job: at most 4,000 hold cells, 104,000 placed cells
-and 66.2 mW, and at least +2.0 ps of setup and hold.
+the log of the stage or the check named: release 1.3 is run r20 at commit
+ed3da41, and release 1.2 is run r17 at commit e96c70f. The targets of
+releases 1.2 and 1.3 are those of release 1.2's job: at most 4,000 hold
+cells, 104,000 placed cells and 66.2 mW, and at least +2.0 ps of setup and
+hold.
 
-| target | specification | release 1.2 (r17, e96c70f) | release 1.1 (r15, 460aafb) |
+| target | specification | release 1.3 (r20, ed3da41) | release 1.2 (r17, e96c70f) |
 |---|---|---|---|
-| setup, both modes, every corner | 0 at sign-off; +2.0 ps for release 1.2 | met: func SS +4.2 ps, TT +142.4 ps, FF +199.7 ps; shift SS +564.6 ps | func SS +7.6 ps, TT +144.0 ps, FF +202.8 ps; shift SS +564.5 ps |
-| hold, both modes, every corner | 0 at sign-off; +2.0 ps for release 1.2 | met: FF +5.3 ps (func and shift), TT +9.7 ps, SS +16.3 ps (func) and +8.1 ps (shift) | FF +2.3 ps, TT +7.8 ps, SS +13.4 ps (func) and +8.0 ps (shift) |
-| setup after detailed placement, SS | at least -44 ps before routing | +3.8 ps (ideal clocks), TNS 0; the placed database is byte-identical to r15's | the same |
-| after the clock tree | | setup +10.6 ps, hold +3.8 ps; 1,528 hold cells (HB4xp67), 1,174 delay cells in the tree | +8.8 ps, +1.0 ps; 6,515 hold buffers, 1,949 delay buffers |
-| global routing | no overflow before detailed routing | 0 overflow; after repair setup -1.2 ps, hold +4.5 ps (580 hold cells, 103 SRAM-input delay cells) | 0; -16.9 ps, +5.9 ps (1,772 hold buffers, 241 SRAM-input cells) |
-| detailed routing | no violation, signals on M1 to M7 | 0 violations after 7 iterations, 2 h 13 min on 10 threads, peak 39.2 GB | 0 after 5 iterations, 1 h 28 min, 39.9 GB |
-| ECO on extracted wires | | clock skew trim 34.8 to 28.0 ps (215 clock cells slowed); setup -0.94 to +4.17 ps, hold -4.63 to +5.03 ps by 76 swaps to RVT, no net rerouted | trim 34.7 to 28.0 ps (139); setup -7.34 to +7.58 ps, hold -2.87 to +4.00 ps (181 swaps) |
-| clock tree (sign-off) | clock slew 60 ps | 47.5 ps, skew 33.1 ps, latency 365 ps at SS: pass | 46.7 ps, 27.5 ps, 358 ps |
-| clock tree at TT (own check) | skew under 30 ps, insertion under 300 ps, tree-pin slew under 60 ps | skew 28.0 ps, insertion 292.8 ps, slew 52.4 ps: met | 28.0 ps, 291.1 ps, 53.0 ps |
-| slew and ports (sign-off electrical) | Liberty limits; a buffer at every port | met, worst slew 227.5 ps at FF against 320 ps; every port buffered | met |
-| DRC, LVS, antenna | no class beyond a stock block's | DRC 0 judged violations (54,052 stock markers), LVS pass, antenna not applicable (no rules in the kit) | 0 (53,988), pass, not applicable |
-| IR drop | at most 3% per rail at SS | 1.00% (6.28 mV) | 1.00% (6.29 mV) |
-| power at SS, workload run | at most 66.2 mW for release 1.2 | met: 64.9 mW, of which SRAMs 38.3 mW (estimate), clock tree 7.1 mW, registers 10.9 mW, logic 8.7 mW; leakage 3.1 mW across them | 67.7 mW; clock tree 9.6 mW, registers 10.9 mW, logic 8.9 mW, leakage 3.3 mW |
-| hold cells of every stage | at most 4,000 for release 1.2 | met: 2,211 placed (1,528 at the tree, 580 and 103 SRAM-input cells at global routing), 76 slowed at the ECO | 8,528 placed, 171 slowed |
+| setup, both modes, every corner | 0 at sign-off; +2.0 ps for releases 1.2 and 1.3 | met: func SS +5.0 ps, TT +169.1 ps, FF +232.7 ps; shift SS +621.7 ps | func SS +4.2 ps, TT +142.4 ps, FF +199.7 ps; shift SS +564.6 ps |
+| hold, both modes, every corner | 0 at sign-off; +2.0 ps for releases 1.2 and 1.3 | met: FF +5.0 ps (func and shift), TT +11.7 ps (func) and +6.6 ps (shift), SS +21.1 ps (func) and +5.5 ps (shift) | FF +5.3 ps (func and shift), TT +9.7 ps, SS +16.3 ps (func) and +8.1 ps (shift) |
+| setup after detailed placement, SS | at least -44 ps before routing | +13.8 ps (ideal clocks), TNS 0; the placed database is byte-identical to r19's | +3.8 ps, TNS 0 |
+| after the clock tree | | setup +10.7 ps, hold +3.9 ps; 1,837 hold cells, 971 delay cells in the tree | +10.6 ps, +3.8 ps; 1,528 hold cells, 1,174 delay cells |
+| global routing | no overflow before detailed routing | 0 overflow; after repair setup -19.4 ps (11 endpoints, all in solver slice 1), hold +8.1 ps (562 hold cells, 90 SRAM-input delay cells) | 0; -1.2 ps, +4.5 ps (580 hold cells, 103 SRAM-input delay cells) |
+| detailed routing | no violation, signals on M1 to M7 | 0 violations after 7 iterations, 58 min on 10 threads, peak 37.9 GB | 0 after 7 iterations, 2 h 13 min, 39.2 GB |
+| ECO on extracted wires | | clock skew trim 35.4 to 28.0 ps (138 clock cells slowed); setup -3.08 to +4.98 ps, hold -0.07 to +5.02 ps by 8 swaps to SLVT and 58 to RVT, no net rerouted | trim 34.8 to 28.0 ps (215); setup -0.94 to +4.17 ps, hold -4.63 to +5.03 ps by 76 swaps |
+| port hold (new stage) | 0 at sign-off | hold from the input ports, one mode and corner a session: func FF +0.59 to +5.00 ps (62 swaps to RVT), shift SS -3.31 to +5.47 ps and shift FF +3.76 to +5.00 ps (one scan input buffer each), func setup at SS still +4.98 ps | not in the flow |
+| clock tree (sign-off) | clock slew 60 ps | 45.2 ps at TT, skew 33.1 ps, mean latency 363.5 ps at SS: pass | 47.5 ps, 33.1 ps, 365 ps |
+| clock tree at TT (own check) | skew under 30 ps, insertion under 300 ps, tree-pin slew under 60 ps | skew 28.0 ps, insertion 292.6 ps, slew 45.3 ps: met | 28.0 ps, 292.8 ps, 52.4 ps |
+| slew and ports (sign-off electrical) | Liberty limits; a buffer at every port | met, worst slew 281.8 ps at SS against 320 ps; every port buffered | met, 227.5 ps |
+| DRC, LVS, antenna | no class beyond a stock block's | DRC 0 judged violations (54,166 stock markers), LVS pass, antenna not applicable (no rules in the kit) | 0 (54,052), pass, not applicable |
+| IR drop | at most 3% per rail at SS | 1.00% (6.33 mV) | 1.00% (6.28 mV) |
+| power at SS, workload run | at most 66.2 mW for releases 1.2 and 1.3 | met: 64.6 mW, of which SRAMs 38.3 mW (estimate), clock tree 6.8 mW, registers 10.9 mW, logic 8.6 mW; leakage 3.0 mW across them | 64.9 mW; clock tree 7.1 mW, registers 10.9 mW, logic 8.7 mW, leakage 3.1 mW |
+| hold cells of every stage | at most 4,000 for releases 1.2 and 1.3 | met: 2,489 placed (1,837 at the tree, 562 and 90 SRAM-input cells at global routing), 58 slowed at the ECO and 64 at the port hold stage | 2,211 placed, 76 slowed |
 | reference frame (Q 256, M 128, H 128) | at most 35,000 cycles; formula 33,694 | 33,686 cycles on RTL and on the final netlist | the same |
 | frame with the list; with C = 132 (H 64) | formula 33,950; 24,994 | 33,945; 24,989 cycles, RTL and final netlist | the same |
-| cells at two lanes | about 93,000 (corrected from the plan's 50,000); at most 100,000; at most 104,000 placed for release 1.2 | met: 93,148 after synthesis (sign-off size passes), 102,452 placed | 93,148, 109,431 placed |
+| cells at two lanes | about 93,000 (corrected from the plan's 50,000); at most 100,000; at most 104,000 placed for releases 1.2 and 1.3 | met: 92,814 after synthesis (sign-off size passes), 102,586 placed | 93,148, 102,452 placed |
 | die outline | at most 43,310 um2, fixed at RTL freeze | 253.80 x 170.64 um, 43,308 um2; core 249.48 x 166.32 um | the same |
-| utilization | 54% at the floorplan | 54.2% at the floorplan, 57.9% in the final layout (fill left out) | 54.2%, 59.0% |
-| SLVT share | at most 28% | 5.79% (5,937 of 102,452 cells) | 6.75% (7,392 of 109,431) |
+| utilization | 54% at the floorplan | 54.2% at the floorplan, 58.0% in the final layout (fill left out) | 54.2%, 57.9% |
+| SLVT share | at most 28% | 4.22% (4,324 of 102,586 cells) | 5.79% (5,937 of 102,452) |
 | keep-out 20 x 20 um at (W/3, H/2) | no cells, no M1 to M4 routing | none inside | none |
 | bit-slice registers from their sites | at most 2 um after the ECO | 0.00 um | 0.00 um |
 | testbench, twelve runs | all pass | 16 of 16 items; gate-level 24 of 24 | the same |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | the same |
 | mutants | 85% of 30, and 70% of 20 in control | 30 of 30 and 18 of 20; both survivors proved to change no port (`formal/run.py`) | the same |
-| scan shift, reset X (own checks) | every chain flushes; no unknown control output | 8 chains, 14,201 flops, longest 2,003, in the order stitched after the tree; no unknown output | 8 chains in the placement's order; the same |
-| hand-off views (own check) | views agree with each other and the routed timing within 2% or 2 ps | pass: input setup differences 0.00 ps as printed, clock-to-output within 3.29 ps (0.5%) at SS, TT and FF | pass: input setup within 0.01 ps, clock-to-output within 3.23 ps (0.5%) |
-| stages repeat | one database at the pinned thread count | r17's placed, tree and scan order databases are byte-identical to r16's; a second run of r16's global routing stage gave the same instances, nets, guides and wires, and another numbering of one master's pin access classes (r17 record) | r15's tree database byte-identical to r13's |
+| scan shift, reset X (own checks) | every chain flushes; no unknown control output | 8 chains, 14,212 flops, seven of 2,004 and one of 184; no unknown output | 8 chains, 14,201 flops, longest 2,003; the same |
+| hand-off views (own check) | views agree with each other and the routed timing within 2% or 2 ps | pass: input setup differences 0.00 ps as printed, clock-to-output within 2.78 ps (1.2%) at SS, TT and FF | pass: 0.00 ps, within 3.29 ps (0.5%) |
+| stages repeat | one database at the pinned thread count | r20's synthesized netlist, placed and tree databases are byte-identical to r19's; its later databases differ in bytes with every printed figure equal, and its final netlist, LEF and SS model are byte-identical (r20 record) | r17's placed, tree and scan order databases byte-identical to r16's |
 
 ## Status
 
@@ -135,6 +141,17 @@ Closed:
 - One uninterrupted clean `make signoff` (run r17, e96c70f): SIGNOFF PASS
   and own checks PASS, and `signoff run --release` on its build
   ended SIGNOFF PASS (29 passed, record and lock among them): release 1.2.
+- Release 1.3's three port repairs and the degenerate count, with tests that
+  fail without them, laid out by one uninterrupted clean `make signoff`
+  (run r20, ed3da41): SIGNOFF PASS and own checks PASS, and `signoff run
+  --release` on its build ended SIGNOFF PASS (29 passed, record and lock
+  among them).
+- The port hold stage (`flow/eco_ports.tcl`, `make ports`): hold from the
+  input ports timed with each mode's own constraints after the extracted
+  wires, one corner a session, and the test enable left free so that the
+  clock passes the clock gates in shift mode, as sign-off clocks them. It
+  read the -3.31 ps that sign-off found in r19's part 2, and r20's sign-off
+  meets hold by +5.0 ps at FF in both modes and +5.5 ps in shift mode at SS.
 - Where release 1.1's cells and power went, counted from r15's databases and
   reports (`scripts/cell_counts.py`, `runs/r15_counts.rst`).
 - Release 1.2's recovery of cells and power (ce229c6, first run r16): scan
@@ -151,8 +168,8 @@ Closed:
   shared by several leaves (r16 stopped at 32.0 ps; r17 reached 28.0 ps
   without needing it). The ECO stage's setup margin is 4 ps (r16 ended at
   +2.07 ps with 2 ps; r17 at +4.17 ps).
-- Sign-off timing: setup and hold in both modes at every corner (r17: hold
-  at FF +5.3 ps, setup at SS +4.2 ps; r15: hold at FF +2.3 ps, setup at SS
+- Sign-off timing: setup and hold in both modes at every corner (r20: hold
+  at FF +5.0 ps, setup at SS +5.0 ps; r17: hold at FF +5.3 ps, setup at SS +4.2 ps; r15: hold at FF +2.3 ps, setup at SS
   +7.6 ps; r13c:
   hold at FF +1.0 ps in shift and +2.0 ps in func; r12: -5.6 ps; setup at SS
   +7.6 ps, r12: -0.44 ps), and SIGNOFF PASS in r13c.
@@ -167,15 +184,23 @@ Closed:
 - Hand-off views (`make handoff`) and their own check (`make check-views`).
 - `make signoff`, which rebuilds every stage from a clean checkout and runs
   the sign-off command and the own checks.
-- CI: `bash .ci/run` on a clean clone of 5bd06a8 with an empty HOME and
-  CI=true passed in 23 min 30 s (both levels' function checks and proofs,
+- CI: `bash .ci/run` on a clean clone of 3b4a973 with an empty HOME and
+  CI=true passed in 21 min 6 s (both levels' function checks and proofs,
   and the patched design through global placement with its early sign-off
-  run). The later commits change documents, records and the global routing
-  stage, which CI does not run. `signoff/pending` is empty.
+  run). The later commits change documents and run records only.
+  `signoff/pending` is empty.
 
 Open:
 
-- Release 1.3 is not released: run r19 signed it off in three parts, and run r20, in one part, is in progress (table above).
+- The ECO stage times port hold with the flow's constraints, whose port
+  budgets are picked before its extracted wires and skew trim, with both
+  corners loaded; it left func hold at FF at +0.59 ps and shift hold at SS
+  at -3.31 ps. The port hold stage after it repairs that; the ECO stage
+  itself was not changed.
+- The port hold stage's FF sessions judge the setup guard at SS from a table
+  written before their own swaps, so several swaps on one path are not
+  summed against it; its last session times func setup at SS after every
+  swap (+4.98 ps in r20, unchanged).
 - Laid out as an ECO on release 1.2's final database (trial r17e, on r17's
   database), the degenerate count routed clean once the route stage took
   the clock tree's double-spacing rules off the routed nets (two earlier
@@ -202,9 +227,12 @@ Open:
   buffers.
 - Every timing model figure that involves an SRAM rests on its typical-only
   view and is an estimate, as is the SRAM power (integration notes).
-- Hold at FF is met by 5.3 ps in r17, with the ECO stage's 5 ps margin
-  0.24 ps pessimistic against sign-off (r16: 0.47 ps pessimistic; r15, with
-  4 ps, 1.7 ps optimistic), so the difference is not a fixed offset.
+- Hold at FF is met by 5.0 ps in r20, on input port paths that the port
+  hold stage brought to its 5 ps margin and reads as sign-off does (+5.00
+  against +5.001 ps). On other paths the ECO stage's 5 ps margin was
+  0.24 ps pessimistic against sign-off in r17 (r16: 0.47 ps pessimistic;
+  r15, with 4 ps, 1.7 ps optimistic), so that difference is not a fixed
+  offset.
 - Two runs of the global routing stage from the same database at the same
   thread count give databases that differ in how a master's access pattern
   classes are numbered (two `AOI22x1_ASAP7_75t_SL` cells swap classes 2 and
@@ -218,17 +246,19 @@ Open:
   tree repair step's mirroring (28,419 of 29,028 cells back to their rows'
   orientation, r18 record). What that costs in wire length was not measured,
   and release 1.2's flow is left as it is.
-- The tree's latest registers (292.8 ps at TT in r17, 7.2 ps inside the
-  insertion target) sit in a solver slice's gated branch, behind a split
-  buffer and a repeater, and every other leaf is delayed up to them. That
-  branch was not brought earlier.
+- The tree's latest register is 292.6 ps at TT in r20
+  (`u_front.u_lane1.query_q[143]`), 7.4 ps inside the insertion target. In
+  r17 the latest (292.8 ps) sat in a solver slice's gated branch, behind a
+  split buffer and a repeater, with every other leaf delayed up to it. The
+  latest branches were not brought earlier.
 - Each scoring lane's squaring stage is placed about 180 um west of the rest
   of its lane. A placement region that held the lanes east cut placement's
   repair cells by 932 in a trial, but took the clock tree's latest register
   from 290.5 to 316.5 ps, past the insertion target, so it is not in the
   flow (r16 record).
-- A flat run takes about 5.5 hours (r16, r17) and 40 GB at its peak, so no
-  second flat run can share the machine with one.
+- A flat run took 3 h 11 min in r20, with a sign-off run and CI beside it
+  in its first hour (about 5.5 hours in r16 and r17), and detailed routing peaks near
+  39 GB, so no second flat run can share the machine with one.
 
 ## Use
 
