@@ -9,7 +9,7 @@ names the release.
 ======== ======== ====== ======================================================
 release  commit   run    state
 ======== ======== ====== ======================================================
-1.3      (next)   r20    release 1.2 with the degenerate-hypothesis count in
+1.3      2cbfd5d  r20    release 1.2 with the degenerate-hypothesis count in
                          result beat 1, ID version 0x02 and three port repairs;
                          signed off, the current hand-off
 1.2      2bd2edc  r17    signed off
@@ -40,8 +40,9 @@ with release 1.2's flow and one new stage, and signed off with
 ``signoff/kirksville_reg_eco.toml``. The ports, clocks, modes, constraints,
 outline and pins are release 1.2's.
 
-Its layout and views come from run r20, ``make signoff`` in a clean clone of
-commit ed3da41 with an empty build folder and HOME, in one uninterrupted run
+Its release commit is 2cbfd5d, which differs from commit ed3da41 only in
+documents, run records and a ``make ports`` target. Its layout and views come from run r20, ``make signoff`` in a clean
+clone of commit ed3da41 with an empty build folder and HOME, in one uninterrupted run
 of 3 h 11 min on 10 threads. Sign-off ended **SIGNOFF PASS** (28 checks
 passed; frozen, antenna, rebuilt, levels, faults and record not applicable),
 and every own check passed. ``signoff run --release`` on that run's build,

@@ -29,7 +29,9 @@ on its build, with the locked limits, testbench and cases beside the clone,
 ended **SIGNOFF PASS** (29 passed, record and lock among them). Its record
 is `runs/r20_release_1_3.rst`; run r19 (`runs/r19_release_1_3.rst`) gave
 the same figures in three parts and holds the comparison with release 1.2.
-`doc/release_notes.rst` lists every release by commit. Release 1.2 (run
+Its release commit is 2cbfd5d (`doc/release_notes.rst` lists every release
+by commit); it differs from ed3da41 only in documents, run records and a
+`make ports` target. Release 1.2 (run
 r17, `runs/r17_release_1_2.rst`) stays buildable from its commit, 2bd2edc.
 
 ## Release 1.3
