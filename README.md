@@ -31,8 +31,8 @@ is `runs/r20_release_1_3.rst`; run r19 (`runs/r19_release_1_3.rst`) gave
 the same figures in three parts and holds the comparison with release 1.2.
 Its release commit is 2cbfd5d (`doc/release_notes.rst` lists every release
 by commit); it differs from ed3da41 only in documents, run records and a
-`make ports` target. Release 1.2 (run
-r17, `runs/r17_release_1_2.rst`) stays buildable from its commit, 2bd2edc.
+`make ports` target. Release 1.2 (run r17, `runs/r17_release_1_2.rst`)
+stays buildable from its commit, 2bd2edc.
 
 ## Release 1.3
 
@@ -53,11 +53,13 @@ repairs:
 Release 1.2's RTL, constraints, testbench and cases are locked, so the
 changes stand as patches in `eco/` (RTL, model, testbench and cases), which
 `make eco-source` applies to a copy under `build/eco/src`. The design is laid
-out by a full run of that copy with the flow scripts of release 1.2 and its
+out by a full run of that copy with the flow scripts of release 1.2, and its
 sign-off configuration is `signoff/kirksville_reg_eco.toml`, with the
-locked limits of release 1.2. A stage after the ECO, new in release 1.3,
-times hold from the input ports as sign-off times it and meets it by
-flavour swaps (`flow/eco_ports.tcl`).
+locked limits of release 1.2. The flow has two changes: each hold round of
+the global routing stage makes a placement estimate first (it stopped on
+EST-0104 in r19's part 1), and a new stage after the ECO times hold from
+the input ports as sign-off times it and meets it by flavour swaps
+(`flow/eco_ports.tcl`).
 
 | item | state |
 |---|---|
