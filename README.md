@@ -188,10 +188,10 @@ Closed:
 - Hand-off views (`make handoff`) and their own check (`make check-views`).
 - `make signoff`, which rebuilds every stage from a clean checkout and runs
   the sign-off command and the own checks.
-- CI: `bash .ci/run` on a clean clone of 3b4a973 with an empty HOME and
-  CI=true passed in 21 min 6 s (both levels' function checks and proofs,
+- CI: `bash .ci/run` on a clean clone of 8559189 with an empty HOME and
+  CI=true passed in 24 min 1 s (both levels' function checks and proofs,
   and the patched design through global placement with its early sign-off
-  run). The later commits change documents and run records only.
+  run). The later commits change documents only.
   `signoff/pending` is empty.
 
 Open:
